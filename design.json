@@ -11,6 +11,7 @@
     "rtl/hash_solver.v",
     "rtl/stream_engine.v",
     "rtl/req_arbiter.v",
+    "rtl/flag_copy.v",
     "rtl/plru_tree.v",
     "rtl/shadow_model.v",
     "rtl/pred_queue.v",

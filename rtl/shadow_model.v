@@ -74,7 +74,7 @@ module shadow_model (
   // A2 request registers
   reg        a2_valid;
   reg        a2_tracked;
-  reg        a2_same;
+  wire [3:0] a2_same;
   reg [39:0] a2_line;
   reg        a2_store;
   reg [3:0]  a2_engine;
@@ -90,13 +90,26 @@ module shadow_model (
   always @(posedge clk) begin
     if (access_valid) begin
       a2_tracked <= access_tracked;
-      a2_same <= access_same;
       a2_line <= access_line;
       a2_store <= access_store;
       a2_engine <= access_engine;
       a2_id <= access_id;
     end
   end
+
+  // A2: one copy of the same-set flag for each tag macro's quarter of the word,
+  // so that each copy drives about 140 selects rather than one driving 560
+  genvar c;
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : gen_same
+      flag_copy same_copy (
+        .clk  (clk),
+        .load (access_valid),
+        .d    (access_same),
+        .q    (a2_same[c])
+      );
+    end
+  endgenerate
 
   // A4 registers that the tag and PLRU writes use
   reg         a4_valid;
@@ -204,8 +217,16 @@ module shadow_model (
   end
 
   // A2: merge the read data with the previous access's new word
-  wire [511:0] merged_word = a2_same ? a4_word : tag_read_word;
-  wire [14:0]  merged_plru = a2_same ? a4_plru : plru_read_field;
+  wire [511:0] merged_word;
+  wire [14:0]  merged_plru = a2_same[0] ? a4_plru : plru_read_field;
+  wire [15:0]  a2_hit;
+
+  generate
+    for (w = 0; w < 4; w = w + 1) begin : gen_merge
+      assign merged_word[w*128 +: 128] = a2_same[w] ? a4_word[w*128 +: 128] : tag_read_word[w*128 +: 128];
+      assign a2_hit[w*4 +: 4] = a2_same[w] ? hit_bypass[w*4 +: 4] : hit_read[w*4 +: 4];
+    end
+  endgenerate
   wire [15:0]  merged_valid;
 
   generate
@@ -283,7 +304,7 @@ module shadow_model (
       a3_store <= a2_store;
       a3_engine <= a2_engine;
       a3_id <= a2_id;
-      a3_hit <= a2_same ? hit_bypass : hit_read;
+      a3_hit <= a2_hit;
       a3_plru <= merged_plru;
       a3_crc <= a2_crc;
       a3_all_valid <= &merged_valid;

@@ -103,7 +103,7 @@ module stream_engine #(
     end else if (seed_load) begin
       lfsr <= (seed == 32'd0) ? 32'd1 : seed;
       set_sequence <= oldest_sequence;
-    end else if (!run) begin
+    end else if (!run || target_change) begin
       set_sequence <= oldest_sequence;
     end else if (shift) begin
       lfsr <= leap(draw);

@@ -89,3 +89,8 @@ min = 450
 [[goal]]
 figure = "bench_west_east_cycles"
 max = 5
+
+# outline fixed at RTL freeze, 1.6:1 at 54% starting utilization: die 215.136 x 136.080 um
+[[goal]]
+figure = "die_area_um2"
+max = 29276

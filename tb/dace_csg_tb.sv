@@ -122,25 +122,50 @@ module dace_csg_tb;
   logic [8:0] scan_in;
   wire [8:0] scan_out;
 
+  // Copy the stimulus to the input ports from a module process
+  // The steps run as class methods, and a Verilator model of a netlist does not always evaluate the
+  // input logic again after a write made there. A flop whose D input is a shared net then samples a stale value.
+  logic port_rst_core_n;
+  logic port_rst_ring_n;
+  logic port_obs_valid;
+  logic [127:0] port_obs_data;
+  logic port_req_ready;
+  logic port_ring_in_valid;
+  logic [7:0] port_ring_in_data;
+  logic port_scan_en;
+  logic [8:0] port_scan_in;
+
+  always @(rst_core_n, rst_ring_n, obs_valid, obs_data, req_ready, ring_in_valid, ring_in_data, scan_en, scan_in) begin
+    port_rst_core_n <= rst_core_n;
+    port_rst_ring_n <= rst_ring_n;
+    port_obs_valid <= obs_valid;
+    port_obs_data <= obs_data;
+    port_req_ready <= req_ready;
+    port_ring_in_valid <= ring_in_valid;
+    port_ring_in_data <= ring_in_data;
+    port_scan_en <= scan_en;
+    port_scan_in <= scan_in;
+  end
+
   dace_csg dut (
     .clk_core(clk_core),
     .clk_ring(clk_ring),
-    .rst_core_n(rst_core_n),
-    .rst_ring_n(rst_ring_n),
-    .obs_valid(obs_valid),
-    .obs_data(obs_data),
+    .rst_core_n(port_rst_core_n),
+    .rst_ring_n(port_rst_ring_n),
+    .obs_valid(port_obs_valid),
+    .obs_data(port_obs_data),
     .ann_valid(ann_valid),
     .ann_data(ann_data),
     .ann_verdict(ann_verdict),
     .req_valid(req_valid),
     .req_data(req_data),
-    .req_ready(req_ready),
-    .ring_in_valid(ring_in_valid),
-    .ring_in_data(ring_in_data),
+    .req_ready(port_req_ready),
+    .ring_in_valid(port_ring_in_valid),
+    .ring_in_data(port_ring_in_data),
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
+    .scan_en(port_scan_en),
+    .scan_in(port_scan_in),
     .scan_out(scan_out)
   );
 
@@ -2022,8 +2047,51 @@ module dace_csg_tb;
       start_traffic(plans);
       wait_core(2000);
       finish_phase("new hash");
+      dense_masks();
       check_log(0, '{});
       report_verdicts();
+    endtask
+
+    // Give every mask all address bits but one, so that every line bit reaches every slice bit of each hash
+    task automatic dense_masks();
+      engine_config_t plans [$];
+      bit [39:0] mask;
+      bit [7:0] index;
+      int untracked_before;
+      int match_before;
+      $display("[%0d] hash masks that select every address bit but one", core_cycle);
+
+      // Leave PA[17 + s] out of mask s, which keeps the tag bits of the four masks independent
+      for (int s = 0; s < 4; s++) begin
+        mask = ~(40'd1 << (11 + s));
+        write_model_register(REG_HASH_MASK + 16'(8 * s), mask[31:0]);
+        write_model_register(REG_HASH_MASK + 16'(8 * s + 4), {24'h0, mask[39:32]});
+      end
+      arm_model();
+      read_corrections();
+
+      // Run tracked and untracked engines over the whole tag, with other requesters in and out of the window
+      for (int e = 0; e < num_engines; e++) begin
+        plans.push_back(engine_plan(e % 2 == 0, 11'h01F, 24, 8'd128, 8'd0));
+      end
+      untracked_before = reference.verdict_seen[VERDICT_UNTRACKED];
+      match_before = reference.verdict_seen[VERDICT_MATCH];
+      start_traffic(plans);
+      other_per_mille = 10;
+      wait_core(1000);
+      for (int i = 0; i < 4; i++) begin
+        index = {plans[0].set_base[7:5], 5'(random_word())};
+        west_ready.push_back(other_item(other_line(1'b1, index)));
+      end
+      wait_core(1500);
+      finish_phase("dense masks");
+
+      // Check that both verdicts came up
+      $display("[%0d] dense masks: %0d matches, %0d untracked records", core_cycle,
+               reference.verdict_seen[VERDICT_MATCH] - match_before, reference.verdict_seen[VERDICT_UNTRACKED] - untracked_before);
+      if (reference.verdict_seen[VERDICT_MATCH] == match_before || reference.verdict_seen[VERDICT_UNTRACKED] == untracked_before) begin
+        fail("the run with dense hash masks gave no match or no untracked record");
+      end
     endtask
 
     // Send a frame and expectation it forwarded, changed or not, or dropped
@@ -2872,9 +2940,27 @@ module dace_csg_tb;
         plan = engine_plan(e % 2 == 0, 11'h03F, 6, 8'd64, 8'd0);
         plan.random_sets = 1'b0;
         program_engine(e, plan);
+
+        // Start the writes on clk_ring edges of alternating parity. A clk_ring cycle is close to nine clk_core
+        // cycles, so the seed load then falls in both phases of the arbiter, and in one of them on a grant.
+        for (int step = 0; step < 8; step++) begin
+          wait_core($urandom_range(10, 80));
+          @(negedge clk_ring);
+          if (ring_cycle % 2 != step % 2) begin
+            @(negedge clk_ring);
+          end
+          write_seed(e, random_word());
+        end
+
+        // Change the target while the engine runs, which must not skip a set
         for (int step = 0; step < 6; step++) begin
           wait_core($urandom_range(10, 80));
-          write_seed(e, random_word());
+          engine_old_target[e] = engine_config[e].target;
+          engine_target_moving[e] = 1'b1;
+          engine_config[e].target = engine_config[e].target + 4'($urandom_range(1, 15));
+          reg_write(engine_address(e, ENG_TARGET), {28'h0, engine_config[e].target});
+          wait_core(10);
+          engine_target_moving[e] = 1'b0;
         end
         set_engine_run(e, 1'b0);
 
