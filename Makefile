@@ -3,13 +3,14 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 BUILD ?= build
-THREADS ?= 8
+THREADS ?= 6
 SIGNOFF_CONFIG := signoff/dace_csg.toml
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/views.mk
 
-.PHONY: help bench function xcheck west-east xcheck-final west-east-final scan-shift-final checks-negative ci signoff
+.PHONY: help bench function xcheck west-east xcheck-final west-east-final scan-shift-final checks-negative ci signoff release
 
 help:
 	@echo "make bench          testbench runs on the RTL through signoff (lock, design, bench)"
@@ -17,7 +18,9 @@ help:
 	@echo "make xcheck         four-state reset simulation of the RTL in Icarus"
 	@echo "make west-east      west-to-east latency of the RTL in Icarus"
 	@echo "make ci             everything CI runs"
-	@echo "make signoff        the whole flow to GDS and a full sign-off run"
+	@echo "make signoff        the whole flow to GDS, the views and a full sign-off run"
+	@echo "make views          the hand-off views of the final database"
+	@echo "make release        the release bars of sign-off on the final database"
 
 # Testbench on the RTL
 bench:
@@ -57,7 +60,8 @@ checks-negative:
 	@echo "checks-negative: the three checks failed as they must"
 
 # Every CI step, each counted
-CI_STEPS := function xcheck west-east checks-negative ci-flow check-cells-bad check-floorplan-bad
+CI_STEPS := function xcheck west-east checks-negative ci-flow check-cells-bad check-floorplan-bad \
+            check-pin-table check-pin-table-bad check-cell-list-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -72,8 +76,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Everything from a clean checkout to GDS, the whole sign-off, and the own checks on the final netlist
+# Everything from a clean checkout to GDS and the views, the own checks on the final netlist, then the whole
+# sign-off, whose FAIL stops make
 signoff: final
-	-$(MAKE) --no-print-directory signoff-run
 	$(call check_cells,$(FLOW_BUILD)/6_final.v)
 	$(MAKE) --no-print-directory xcheck-final west-east-final scan-shift-final
+	$(MAKE) --no-print-directory views check-abstract-bad check-views-sdc-bad check-model-bad
+	$(MAKE) --no-print-directory signoff-run
+
+# Release bars on the closure database
+release: final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release

@@ -89,6 +89,120 @@ gate (``clock_gate``) and the synchronizer (``sync_2ff``). The memory models
 are the project's own, written from the LEF and Liberty pins, and their read
 data changes at every enabled edge, writes included.
 
+Synthesized size
+----------------
+
+Synthesis keeps the unit hierarchy, so Yosys reports every module on its own
+(``build/flow/reports/synth_stat.txt``). The table sets the synthesized cells
+of each unit, with its submodules and without the macros, against the
+estimates of the Units table at six engines. It comes from the frozen RTL with
+the changes made after the freeze, among them the four copies of the model's
+same-set flag that run R04 called for.
+
+================================ ========= ========= =========== ========== =====
+Module                           Instances Estimate  Synthesized Area (um2) Ratio
+================================ ========= ========= =========== ========== =====
+``stream_engine``                6         15,000    12,054      1,569.0    0.8
+``slice_hash``                   2         2,000     632         78.0       0.3
+``tag_crc``                      2         400       346         55.5       0.9
+``hash_solver``                  1         1,500     2,407       315.9      1.6
+``req_arbiter``                  1         3,000     10,315      1,126.3    3.4
+``shadow_model``                 1         5,000     7,511       993.2      1.5
+``plru_tree``                    2         150       142         12.7       0.9
+``pred_queue``                   1         800       481         53.5       0.6
+``req_port``                     1         600       1,163       158.5      1.9
+``record_checker``               1         5,000     7,940       1,131.5    1.6
+``event_counters``               1         1,500     1,601       191.2      1.1
+``mismatch_log``                 1         300       624         74.9       2.1
+``csr_bank``                     1         4,000     9,186       1,160.0    2.3
+``ring_node``, ``ring_bridge``   1 each    1,000     1,008       125.5      1.0
+top level, ``sync_2ff``                              29          2.8
+Total                                      40,250    55,439      7,048.6    1.4
+================================ ========= ========= =========== ========== =====
+
+The ``shadow_model`` row includes its clock gates and flag copies, while its
+``plru_tree``, ``slice_hash`` and ``tag_crc`` instances have rows of their
+own. The model has two ``plru_tree`` instances, one for the victim in A2 and
+one for the update in A3. The estimate counted a ``slice_hash`` in every
+engine, but the engines fold the hash into their own pipeline as parities over
+four groups of ten line bits. Only the model and the checker instantiate
+``slice_hash``, and the hash of each engine is counted in ``stream_engine``.
+
+Synthesis comes out 15,189 cells (38%) over the estimate, and seven units
+account for the excess. Most of it is register state that the estimates left
+out. Synthesis maps every register to ``DFFHQNx1``, which has no enable, no
+reset and only an inverted output, so a register bit that loads on a
+condition or resets synchronously takes a gate in front of its flop and often
+an inverter behind it.
+
+``req_arbiter``, 3.4 times its estimate
+  The arbiter keeps three bits for each of the 256 request IDs, the busy bit
+  and a two-bit age state for the timeout, which are 768 of its 1,015 flops.
+  Every one of these bits has its own next-state logic, fed by one-hot decodes
+  of up to four IDs in a cycle (grant, retirement, ring clear and logged
+  timeout). Four 256-to-1 selects read single bits (the busy bit of the
+  retired and of the cleared ID, the free bit at the pointer and the
+  timed-out bit at the scan position). The free-ID search needs a 16-bit
+  priority encoder for each of the 16 groups of IDs and one more for the
+  pointer's own group.
+
+``csr_bank``, 2.3 times
+  The estimate was a fixed 4,000 cells, but most of the bank grows with the
+  engine count. Each engine has 199 register bits (run, count, issued,
+  random-set flag, store and repeat ratios, target slice, set base and mask,
+  tag base and mask, seed and seed load), two 32-bit counters with their
+  adders and compares, and a select of eight 32-bit read words. The bank
+  synthesized to 11,520 cells at eight engines (run R01) and to 9,186 at six,
+  about 1,170 cells per engine. The four 40-bit hash masks add 160 bits.
+
+``mismatch_log``, 2.1 times
+  The log adds 324 cells for a 32-bit overflow count, the 64-bit word that a
+  log read captures for the ring, and the 64-bit select between a mismatch
+  record and a timeout entry.
+
+``req_port``, 1.9 times
+  The port holds four 64-bit entries (the output register and three behind
+  it), 256 flops that each need a load select, and a three-to-one select of
+  the oldest entry.
+
+``record_checker``, 1.6 times
+  The checker has 2,133 flops. The 128-bit record is registered at each of
+  the six stages C0 to C5 (768 flops). The completion and writeback arrival
+  bits of every ID and the polluted mark of every set are three 256-bit
+  vectors (768), and C2 registers the one-hot ID and set selects for the
+  read-modify-write at C3 (512). Each 256-bit vector needs a 256-way AND-OR
+  read and write logic of its own.
+
+``hash_solver``, 1.6 times
+  Beside the four 29-bit working rows, the solver keeps the pivot row of every
+  column (116 bits) and the published correction vectors (116 bits), 377
+  flops in all, and forms the solution with 116 four-term AND-OR terms.
+
+``shadow_model``, 1.5 times
+  The A3 merged word and the A4 new word are 512-bit registers, 1,024 of the
+  model's 1,311 flops, with a 512-bit merge select by the same-set flag and a
+  512-bit rewrite of the accessed way. The bypass doubles the 16 way
+  compares, and the victim's 32-bit entry comes through a 16-to-1 select.
+
+Planned size
+~~~~~~~~~~~~
+
+The plan now counts on about 60,000 placed cells at six engines, not 50,000.
+Synthesis gives 55,439 cells, and the back end adds buffers. The final
+netlist of run R04 held 60,402 logic cells, and its hold repair at the fast
+corner inserted 4,512 buffers, where this plan expected about 1,400 (see
+Memories).
+
+``NUM_ENGINES`` stays at 6, the smallest count that the architecture accepts.
+One engine with its registers costs about 3,200 synthesized cells (about 2,010 in
+``stream_engine`` and about 1,170 in ``csr_bank``), so no allowed count comes
+nearer 50,000. The excess lies in state that the function needs (request IDs
+and their ages, arrival marks, the bypass words and the engine registers), so
+no function is removed and no logic is added to reach a size. The outline
+rests on the synthesized cell area (see Outline), which already holds these
+units, so the correction does not move it. The synthesis above gives 7,048.6
+um2 of cells and the same core of 210.816 x 131.760 um.
+
 Shadow model
 ------------
 

@@ -21,6 +21,13 @@ foreach entry $macro_clock_pins {
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock ports"
 
+# Give every clock gate the strongest approved drive, since each one drives the root of a wide subtree
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+    }
+}
+
 # Build both trees from approved LVT buffers, with clock wires estimated on M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
@@ -46,56 +53,15 @@ proc ungated_from_port {net port} {
     return 0
 }
 
-# List the ungated register clock pins of each clock, with their places
-foreach port {clk_core clk_ring} {
-    set sinks($port) {}
-}
+# Mark the ungated registers
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
     set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set key [$net getName]
-    if {![info exists port_of($key)]} {
-        set port_of($key) ""
-        foreach port {clk_core clk_ring} {
-            if {[ungated_from_port $net $port]} {
-                set port_of($key) $port
-            }
-        }
-    }
-    if {$port_of($key) ne ""} {
-        lassign [$inst getLocation] x y
-        lappend sinks($port_of($key)) [list $net $x $y]
+    if {$net ne "NULL" && [ungated_from_port $net clk_core]} {
         set ungated([$inst getName]) 1
     }
-}
-
-# Hang each macro clock pin on the leaf net of the nearest ungated register, so that macros and registers share one tree
-foreach entry $macro_clock_pins {
-    lassign $entry iterm port
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best_net NULL
-    set best_distance inf
-    foreach sink $sinks($port) {
-        lassign $sink net x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best_net $net
-        }
-    }
-    if {$best_net eq "NULL"} {
-        error "cts: no ungated register leaf of $port for [[$iterm getInst] getName]"
-    }
-    $iterm connect $best_net
-    puts [format "cts: %s/%s on %s, %.1f um from its nearest register" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best_net getName] [expr {$best_distance / 1000.0}]]
 }
 
 # Legalize the tree buffers and measure the tree with propagated clocks
@@ -143,6 +109,55 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Find the tap within reach, in database units, whose latency comes closest to the target
+proc closest_tap {taps place_x place_y reach target} {
+    set best [list NULL 0.0]
+    set best_error inf
+    foreach tap $taps {
+        lassign $tap net x y latency
+        if {abs($x - $place_x) + abs($y - $place_y) > $reach} {
+            continue
+        }
+        set error [expr {abs($latency - $target)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best [list $net $latency]
+        }
+    }
+    return $best
+}
+
+# Drive each macro clock pin from a buffer of its own, fed from the tap that clocks the macro
+# 80 ps ahead of the registers at the slow corner. The fake memories want 50 ps of hold on every
+# input, which an early clock covers without buffers, and their read paths gain the same time.
+set macro_early 80e-12
+set macro_buffer_delay 20e-12
+set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach entry $macro_clock_pins {
+    lassign $entry iterm port
+    set macro [$iterm getInst]
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set target [expr {$register_mean - $macro_early - $macro_buffer_delay}]
+    lassign [closest_tap $taps $pin_x $pin_y 80000 $target] best_net best_latency
+    if {$best_net eq "NULL"} {
+        error "cts: no ungated tap within 80 um of [$macro getName]/[[$iterm getMTerm] getName]"
+    }
+    set name "clkbuf_macro_[string map {/ _ \\ {} [ _ ] _} [$macro getName]]_[[$iterm getMTerm] getName]"
+    set buffer [odb::dbInst_create $block $macro_buffer $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best_net
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {max([$box xMin] - 3000, [[$block getCoreArea] xMin])}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s/%s on its own buffer from %s at %.1f ps, target %.1f ps" [$macro getName] \
+        [[$iterm getMTerm] getName] [$best_net getName] [expr {1e12 * $best_latency}] [expr {1e12 * $target}]]
+}
+global_connect
+
 # Find the registers that a clock gate's output reaches through buffers
 proc gated_registers {net} {
     set found {}
@@ -181,20 +196,7 @@ foreach inst [$block getInsts] {
     set insertion [expr {$total / [llength $registers] - $gate_latency}]
     set target [expr {$register_mean - $insertion}]
     lassign [$inst getLocation] gate_x gate_y
-    set best_net NULL
-    set best_error inf
-    foreach tap $taps {
-        lassign $tap net x y latency
-        if {abs($x - $gate_x) + abs($y - $gate_y) > 60000} {
-            continue
-        }
-        set error [expr {abs($latency - $target)}]
-        if {$error < $best_error} {
-            set best_error $error
-            set best_net $net
-            set best_latency $latency
-        }
-    }
+    lassign [closest_tap $taps $gate_x $gate_y 60000 $target] best_net best_latency
     if {$best_net eq "NULL"} {
         error "cts: no ungated tap within 60 um of [$inst getName]"
     }
@@ -233,9 +235,10 @@ read_constraints constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# Repair setup, then hold, which the fast corner sets, with a small margin
+# Repair setup, then hold, which the fast corner sets. The constraints already carry 8 ps of hold
+# uncertainty, so the repair adds only 2 ps, and the routed repair takes what extraction moves.
 repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 2 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize and check

@@ -1,7 +1,7 @@
 # Dace-CSG final views
 source flow/setup.tcl
 set backend_dir [expr {[info exists ::env(BACKEND_BUILD)] ? $::env(BACKEND_BUILD) : "build/backend"}]
-open_stage $build_dir/5_route.odb
+open_stage $build_dir/5_eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set reports $build_dir/reports
@@ -27,9 +27,9 @@ exec env GDS_ALLOW_EMPTY=fake.* klayout -zz -rd design_name=$top -rd in_def=$bui
     >& $build_dir/logs/6_gds.log
 puts "final: wrote $build_dir/6_final.gds"
 
-# Draw the layout for the documents
-exec klayout -zz -rd gds=$build_dir/6_final.gds -rd layers=$platform/KLayout/asap7.lyp \
-    -rd png=$reports/6_layout.png -rd width=800 -r flow/layout_image.py
+# Draw the floorplan picture for the documents from the DEF
+puts [exec klayout -zz -rd def_file=$build_dir/6_final.def -rd lefs=[join [concat $cell_lefs $macro_lefs] " "] \
+    -rd png=$reports/6_layout.png -rd width=900 -r flow/layout_image.py]
 
 # Extract the routed parasitics, one rule set for both corners
 define_process_corner -ext_model_index 0 X

@@ -4,7 +4,8 @@ ifeq ($(wildcard flow/flow.mk),)
 $(error run make from the repository root, for example make -f flow/flow.mk place)
 endif
 
-FLOW_THREADS ?= 8
+THREADS ?= 6
+FLOW_THREADS := $(THREADS)
 FLOW_BUILD ?= build/flow
 OPENROAD ?= openroad
 YOSYS ?= yosys

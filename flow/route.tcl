@@ -6,17 +6,6 @@ read_constraints constraints/func.sdc
 set block [ord::get_db_block]
 set reports $build_dir/reports
 
-# Write the worst slacks of a step to a summary file and the log
-proc report_step {name} {
-    global reports
-    set summary [open $reports/${name}_summary.txt w]
-    puts $summary [format "setup_wns_slow_ps %.1f" [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]]
-    puts $summary [format "setup_tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
-    puts $summary [format "hold_wns_fast_ps %.1f" [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]]
-    close $summary
-    puts "route: $name [string map {"\n" ", "} [string trim [exec cat $reports/${name}_summary.txt]]]"
-}
-
 # Reserve part of each layer's tracks, more on the crowded lower layers, so that the
 # detailed router finds room for pin access next to the macro channels
 set_global_routing_layer_adjustment M2 0.45
@@ -30,19 +19,19 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $repo
     error "route: global route failed, congestion in $reports/5_1_congestion.rpt: $message"
 }
 estimate_parasitics -global_routing
-report_step 5_1_grt_before_repair
+report_slacks route 5_1_grt_before_repair
 
 # Repair slew, setup and hold on global route parasitics, with the scan enable free for the shift paths
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 2 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
-report_step 5_1_grt
+report_slacks route 5_1_grt
 
 # Stop before detailed routing when timing is far from met, since routing does not recover it
 set limit_ps -50.0

@@ -189,3 +189,17 @@ proc read_pin_order {path} {
     }
     return $edges
 }
+
+# Write the worst slacks and the electrical misses of a step to a summary file and the log
+proc report_slacks {stage name} {
+    global build_dir
+    set path $build_dir/reports/${name}_summary.txt
+    set summary [open $path w]
+    puts $summary [format "setup_wns_slow_ps %.1f" [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]]
+    puts $summary [format "setup_tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+    puts $summary [format "hold_wns_fast_ps %.1f" [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]]
+    puts $summary "slew_violations [sta::max_slew_violation_count]"
+    puts $summary "capacitance_violations [sta::max_capacitance_violation_count]"
+    close $summary
+    puts "$stage: $name [string map {"\n" ", "} [string trim [exec cat $path]]]"
+}

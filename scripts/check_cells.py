@@ -101,6 +101,41 @@ def leaf_counts(modules, top):
     return counts
 
 
+def write_list(path, netlist, top, counts, library, macros, refused, flavors, total, share):
+    """Write every cell master of the netlist with its count, flavour and drive, then the totals."""
+    rows = []
+    for cell in sorted(counts):
+        entry = library.get(cell, {})
+        if cell in macros:
+            flavor, kind, drive = "macro", "macro", "-"
+        else:
+            flavor = entry.get("flavor", "unknown")
+            kind = entry.get("kind", "unknown")
+            drive = entry.get("drive") or "-"
+        verdict = "refused" if cell in refused else "approved"
+        rows.append((cell, counts[cell], flavor, drive, kind, verdict))
+    width = max(len(row[0]) for row in rows)
+    lines = [f"# {top} cell list, written by scripts/check_cells.py from {netlist}",
+             f"{'cell':{width}}  {'count':>7}  {'flavour':7}  {'drive':>5}  {'kind':13}  verdict"]
+    lines += [f"{cell:{width}}  {count:7}  {flavor:7}  {drive:>5}  {kind:13}  {verdict}"
+              for cell, count, flavor, drive, kind, verdict in rows]
+    physical = sum(count for cell, count in counts.items() if cell not in macros and PHYSICAL.match(cell))
+    macro_count = sum(count for cell, count in counts.items() if cell in macros)
+    lines += ["", f"{'flavour':7}  {'logic cells':>11}  share"]
+    lines += [f"{flavor:7}  {flavors[flavor]:11}  {flavors[flavor] / total:6.1%}"
+              for flavor in ("RVT", "LVT", "SLVT", "other") if flavors[flavor]]
+    lines += [f"{'total':7}  {total:11}",
+              "",
+              f"cell masters {len(counts)}",
+              f"logic cells {total}",
+              f"physical-only cells (fill, tap, decap) {physical}",
+              f"macros {macro_count}",
+              f"SLVT share of logic cells {share:.2%}, cap {SLVT_SHARE_CAP:.0%}",
+              f"cells outside the approved set {sum(refused.values())}"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -109,6 +144,7 @@ def main():
     parser.add_argument("--design", help="design.json, whose macros are allowed")
     parser.add_argument("--top", help="top module; default: the one that no other module instantiates")
     parser.add_argument("--report", help="also write the report to this file")
+    parser.add_argument("--list", help="write the cell list of the netlist to this file (needs --table)")
     args = parser.parse_args()
 
     for path in (args.netlist, args.approved, args.table, args.design):
@@ -121,6 +157,9 @@ def main():
     if not approved:
         fail(f"{args.approved} is empty")
     reasons = {}
+    library = {}
+    if args.list and not args.table:
+        fail("--list needs --table for the flavour and drive of each cell")
     if args.table:
         with open(args.table) as handle:
             header = handle.readline().rstrip("\n").split("\t")
@@ -129,6 +168,7 @@ def main():
             for line in handle:
                 fields = line.rstrip("\n").split("\t")
                 reasons[fields[0]] = fields[header.index("verdict")]
+                library[fields[0]] = dict(zip(header, fields))
     macros = set()
     if args.design:
         with open(args.design) as handle:
@@ -180,6 +220,10 @@ def main():
     if args.report:
         with open(args.report, "w") as handle:
             handle.write("\n".join(lines) + "\n")
+
+    if args.list:
+        write_list(args.list, args.netlist, top, counts, library, macros, refused, flavors, total, share)
+        print(f"check_cells: wrote the cell list to {args.list}")
 
     if refused or share > SLVT_SHARE_CAP:
         print(f"check_cells: FAIL, {sum(refused.values())} instances outside the approved set, SLVT share {share:.1%}")

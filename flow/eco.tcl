@@ -1,0 +1,161 @@
+# Dace-CSG routed repair
+source flow/setup.tcl
+open_stage $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set block [ord::get_db_block]
+set reports $build_dir/reports
+
+# Extract the routed parasitics, one rule set for both corners
+define_process_corner -ext_model_index 0 X
+proc extract_routed {tag} {
+    global platform build_dir
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build_dir/5_eco_$tag.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/5_eco_$tag.spef
+    }
+}
+
+# Find the worst slew at the sinks of a clock net, at the slow corner
+proc clock_sink_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [sta::time_ui_sta [get_property $pin slew_max]])}]
+    }
+    return $worst
+}
+
+# Record every cell but the fillers, and its place, before the repair
+foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Measure the routed design
+extract_routed before
+report_slacks eco 5_3_eco_before
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_before_electrical.txt
+
+# Upsize the driver of every clock net whose sinks see more than 70 ps at the slow corner, which
+# keeps the clock slew under the 60 ps that the specification sets at the typical corner
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+    ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R}
+set clock_next [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R]
+set clock_upsized 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $clock_next $master]} {
+        continue
+    }
+    set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+    set net [[$inst findITerm $output] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set slew [clock_sink_slew $net]
+    if {$slew > 70e-12} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $clock_next $master]]
+        incr clock_upsized
+        puts [format "eco: %s %s to %s, sink slew %.1f ps" [$inst getName] $master [dict get $clock_next $master] [expr {1e12 * $slew}]]
+    }
+}
+puts "eco: $clock_upsized clock drivers upsized"
+
+# Take the fillers out so that repair cells find room
+remove_fillers
+
+# Repair slew, capacitance, setup and hold on the extracted parasitics, with the scan enable free
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin 2 -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# List what the repair changed and unroute the nets on every changed cell
+set added 0
+set resized 0
+set moved 0
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        continue
+    } elseif {![info exists before($name)]} {
+        incr added
+    } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[lindex $before($name) 1] ne [$inst getLocation]} {
+        incr moved
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            set touched_net([$net getName]) $net
+        }
+    }
+}
+set removed 0
+foreach name [array names before] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+foreach name [array names touched_net] {
+    set wire [$touched_net($name) getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set change_report [open $reports/5_3_eco_changes.txt w]
+puts $change_report "added $added"
+puts $change_report "resized $resized"
+puts $change_report "moved $moved"
+puts $change_report "removed $removed"
+puts $change_report "clock_drivers_upsized $clock_upsized"
+puts $change_report "nets_rerouted [array size touched_net]"
+close $change_report
+puts "eco: [string map {"\n" ", "} [string trim [exec cat $reports/5_3_eco_changes.txt]]]"
+
+# Route the changed nets again
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/5_3_eco_antennas.txt
+
+# Fill the row gaps again and connect every supply pin
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+check_supplies
+
+# Save the repaired design and measure it again
+write_db $build_dir/5_eco.odb
+extract_routed after
+report_slacks eco 5_3_eco_after
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_after_electrical.txt
+report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_3_eco_setup.txt
+report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_3_eco_hold.txt
