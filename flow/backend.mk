@@ -6,7 +6,7 @@ export BACKEND_BUILD
 
 BACKEND_RUN = FLOW_THREADS=$(THREADS) $(OPENROAD) -no_init -exit
 
-.PHONY: cts route eco final signoff-run
+.PHONY: cts route final signoff-run
 
 # Clock trees and repair, on a copy of the placed design so that a rebuilt placement never changes a run under way
 cts: place
@@ -15,17 +15,13 @@ cts: place
 	$(call stage,4_cts,flow/cts.tcl $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/dont_use.txt $(BACKEND_BUILD)/3_3_place.odb,$(BACKEND_RUN) flow/cts.tcl)
 	CHECK_DB=$(FLOW_BUILD)/4_cts.odb $(OPENROAD) -no_init -exit scripts/hold_classes.tcl | grep hold_classes: > $(FLOW_BUILD)/reports/4_cts_hold_classes.txt
 
-# Global route, repair, antennas, detailed route and fill
+# Global route, repair, antennas, detailed route, the routed repair and fill
 route: cts
-	$(call stage,5_route,flow/route.tcl $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/dont_use.txt $(FLOW_BUILD)/4_cts.odb,$(BACKEND_RUN) flow/route.tcl)
-
-# Repair of the last setup, hold, slew and capacitance misses on the routed design, with incremental routing
-eco: route
-	$(call stage,5_eco,flow/eco.tcl $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/dont_use.txt $(FLOW_BUILD)/5_route.odb,$(BACKEND_RUN) flow/eco.tcl)
+	$(call stage,5_route,flow/route.tcl flow/eco.tcl $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/dont_use.txt $(FLOW_BUILD)/4_cts.odb,$(BACKEND_RUN) flow/route.tcl)
 
 # Final database, netlist, DEF, GDS and picture
-final: eco
-	$(call stage,6_final,flow/final.tcl flow/layout_image.py $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/5_eco.odb,$(BACKEND_RUN) flow/final.tcl)
+final: route
+	$(call stage,6_final,flow/final.tcl flow/layout_image.py $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/5_route.odb,$(BACKEND_RUN) flow/final.tcl)
 
 # Whole sign-off of the final views
 signoff-run: final

@@ -1,8 +1,6 @@
 # Dace-CSG routed repair
-source flow/setup.tcl
-open_stage $build_dir/5_route.odb
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+# Sourced by the routing stage after detailed routing, because a router that keeps its state
+# reroutes only the changed nets, where a new session routes the whole design again.
 set block [ord::get_db_block]
 set reports $build_dir/reports
 
@@ -30,11 +28,8 @@ proc clock_sink_slew {net} {
     return $worst
 }
 
-# Record every cell but the fillers, and its place, before the repair
+# Record every cell and its place before the repair
 foreach inst [$block getInsts] {
-    if {[string match FILLER* [[$inst getMaster] getName]]} {
-        continue
-    }
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
@@ -43,10 +38,11 @@ extract_routed before
 report_slacks eco 5_3_eco_before
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_before_electrical.txt
 
+# Let the global router follow every change from here on
+global_route -start_incremental
+
 # Upsize the driver of every clock net whose sinks see more than 70 ps at the slow corner, which
 # keeps the clock slew under the 60 ps that the specification sets at the typical corner
-set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
-    ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R}
 set clock_next [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
     BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R]
 set clock_upsized 0
@@ -69,11 +65,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $clock_upsized clock drivers upsized"
 
-# Take the fillers out so that repair cells find room
-remove_fillers
-
 # Repair slew, capacitance, setup and hold on the extracted parasitics, with the scan enable free
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin 0 -verbose
@@ -99,12 +91,10 @@ foreach inst $locked {
 set added 0
 set resized 0
 set moved 0
-set touched {}
+array set touched_net {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match FILLER* [[$inst getMaster] getName]]} {
-        continue
-    } elseif {![info exists before($name)]} {
+    if {![info exists before($name)]} {
         incr added
     } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
         incr resized
@@ -142,18 +132,15 @@ puts $change_report "nets_rerouted [array size touched_net]"
 close $change_report
 puts "eco: [string map {"\n" ", "} [string trim [exec cat $reports/5_3_eco_changes.txt]]]"
 
-# Route the changed nets again
+# Route the changed nets again, and repair antennas once more if the new wires break the rule
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {[repair_antennas]} {
+    detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 check_antennas -report_file $reports/5_3_eco_antennas.txt
 
-# Fill the row gaps again and connect every supply pin
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-check_supplies
-
-# Save the repaired design and measure it again
-write_db $build_dir/5_eco.odb
+# Measure the repaired design
 extract_routed after
 report_slacks eco 5_3_eco_after
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_after_electrical.txt
