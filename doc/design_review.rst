@@ -98,8 +98,13 @@ are the testbench's plusargs (``+test=NAME``), as listed in the README.
      - Every macro input needs 50 ps of hold, and a flop's fast clock-to-output
        is about 41 ps, so each of about 900 macro pins needs hold buffers.
      - medium
-     - The macro channels leave room for the buffers.
-     - the first routed run's hold report at the fast corner
+     - The macro channels leave room for the buffers. From run R05 each
+       macro clock pin has a buffer of its own on a tap 80 ps ahead of the
+       registers at SS, which covers the hold without buffers on the inputs
+       (617 hold buffers at the macro pins in R04, 3 after the change at the
+       clock tree stage).
+     - the hold reports of every routed run at the fast corner, and the
+       ``slack`` check of sign-off
    * - S1
      - An untracked request's late writeback record arrives after its ID was
        retired and granted again, and is matched against the new request.

@@ -115,7 +115,12 @@ supply pins are the M9 straps, which run north to south across the whole
 block. Connect the chip grid to every M9 strap.
 
 The block holds its static IR drop within 3% of the supply on each rail
-(18.9 mV at 0.63 V), measured from its M9 pins. The drop of the chip grid up
+(18.9 mV at 0.63 V), measured from its M9 pins. The figure assumes that the
+chip feeds each rail from a bump array at a 43.2 um pitch both ways, with one
+source point on an M9 strap under each bump, 15 points for each rail, and the
+VSS columns midway between the VDD columns. The points are listed in the
+``[power]`` table of the sign-off configuration. A sparser feed raises the
+drop. The drop of the chip grid up
 to those pins adds to it, so the chip must keep its own share of the total
 budget down to the pins. For the chip's IR analysis the macros count with the
 figures below, and the logic with the block's power from its sign-off run.
@@ -150,24 +155,50 @@ simulation from RTL sees 0 on them.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. The make target names
-are given in the README.
+``make views`` writes every view into ``build/flow/views/`` from the final
+database of the flow (``6_final.odb``, the result of the routed repair stage),
+and ``make signoff`` runs it too. None of the views is kept in the repository.
+The corners are SS (0.63 V, 100 C) and FF. The kit has TT libraries, but the
+flow loads only SS and FF, so there is no TT timing model yet.
 
-============= ==================================================================
-View          Content
-============= ==================================================================
-GDS           the final layout
-LEF           the abstract, with the outline, the pins and the blocked layers
-Liberty       the timing model of the block for each sign-off corner
-Netlist       the final Verilog netlist, scan chains included
-SPEF          the parasitics extracted from the final layout
-SDC           the constraints for the ``func`` and ``shift`` modes
-============= ==================================================================
+============================ ==================================================================
+View                         How it is made
+============================ ==================================================================
+``dace_csg.gds``             the final layout, streamed by KLayout in the final stage; the fake
+                             memories have no layout, so their cells stay empty
+``dace_csg.lef``             ``write_abstract_lef -bloat_occupied_layers``: the outline, every
+                             signal pin on its layer and edge (M4 west and east, M5 north and
+                             south), VDD and VSS as M9 straps, obstructions on M1 to M9
+``liberty/dace_csg_CORNER``  ``write_timing_model`` in a session that holds only the SS (or FF)
+                             libraries, from the extracted parasitics and the functional
+                             constraints without ``set_driving_cell``
+``dace_csg.v``               the logic cells and macros, tie cells included, without fill, tap,
+                             decap or antenna cells, for simulation and timing
+``dace_csg_physical.v``      every instance with its supply connections, for LVS
+``dace_csg.spef``            OpenRCX with the kit's one rule file, which serves both corners
+``sdc/dace_csg_MODE_CORNER`` the ``func`` and ``shift`` constraints at SS and FF, each standing
+                             alone
+``dace_csg_cells.txt``       every cell master of the final netlist with its count, threshold
+                             flavor, drive and verdict against the approved set
+============================ ==================================================================
 
-The hand-off also includes the routed database, the pin order and the report
-of the approved cell list with the SLVT share. The macros have a typical
-timing view only, so every figure in the Liberty view that rests on them is an
-estimate.
+Each step checks its own result and stops the build on a difference: the
+abstract against the database, every timing model read back, and each
+standalone SDC against the repository's constraints, port by port. The
+repository's constraints count the port budgets from the clock arrival at a
+register near the mean. The standalone SDC writes that arrival as a number
+for each corner, added to the input delays and taken from the output delays,
+and gives the same setup and hold slack at every port.
+
+The timing models hold the clock latency of the block on both clock ports and
+no derate, so your sign-off applies its own on-chip variation. The macros have
+a typical timing view only, so every figure that rests on them, in the models
+and in the block's own sign-off, is an estimate.
+
+The pin table (``doc/pin_table.txt``) lists every pin with its edge, layer,
+center position, direction and clock domain. ``scripts/pin_table.tcl`` writes
+it from the routed database, and the build stops when it differs from the
+committed copy or from ``flow/pin_order.txt``.
 
 What the neighbors must guarantee
 ---------------------------------

@@ -677,3 +677,19 @@ The RTL is frozen at commit 461fb9b, with ``NUM_ENGINES`` at 6. From there an
 RTL change needs a reason from a report, a review or a failing test, and the
 outline above stays as it is. The changes made before the freeze and the
 reports that called for them are in the commit history and the run records.
+
+Two changes were made after the freeze, both in commit 011286a.
+
+=================================== ===================================================== ==========================
+Change                              Reason                                                Checked by
+=================================== ===================================================== ==========================
+The model's same-set flag is        The R04 report: setup -33.5 ps at SS from the flag,   bench, coverage, mutants,
+registered in four copies           which drove about 560 selects through a five-level    equivalence and gate
+(``flag_copy``), one for each tag   buffer tree. Each copy drives the 128-bit quarter of  simulation of run R05
+macro's quarter of the word, so     the merged word and the four hit bits of that macro,
+that each drives about 140 selects  and copy 0 also the PLRU field.
+A target change rewinds the set     A failing test: an ``ENG_TARGET`` write to an engine  ``engines``, which fails
+sequence of a running engine to     running in sequential order skipped three sets, the   on the frozen RTL
+the oldest request not sent         requests that the flush dropped, against the rule
+                                    that the sequence counts up by one each request.
+=================================== ===================================================== ==========================

@@ -22,6 +22,8 @@ route: cts
 # Final database, netlist, DEF, GDS and picture
 final: route
 	$(call stage,6_final,flow/final.tcl flow/layout_image.py $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/5_route.odb,$(BACKEND_RUN) flow/final.tcl)
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb CHECK_SPEF=$(BACKEND_BUILD)/6_final.spef $(OPENROAD) -no_init -exit scripts/clock_groups.tcl \
+	    | grep clock_groups: > $(FLOW_BUILD)/reports/6_final_clock_groups.txt
 
 # Whole sign-off of the final views
 signoff-run: final
