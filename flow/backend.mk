@@ -6,7 +6,7 @@ export BACKEND_BUILD
 
 BACKEND_RUN = FLOW_THREADS=$(THREADS) $(OPENROAD) -no_init -exit
 
-.PHONY: cts route final signoff-run
+.PHONY: cts route eco final signoff-run
 
 # Clock trees and repair, on a copy of the placed design so that a rebuilt placement never changes a run under way
 cts: place
@@ -15,13 +15,17 @@ cts: place
 	$(call stage,4_cts,flow/cts.tcl $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/dont_use.txt $(BACKEND_BUILD)/3_3_place.odb,$(BACKEND_RUN) flow/cts.tcl)
 	CHECK_DB=$(FLOW_BUILD)/4_cts.odb $(OPENROAD) -no_init -exit scripts/hold_classes.tcl | grep hold_classes: > $(FLOW_BUILD)/reports/4_cts_hold_classes.txt
 
-# Global route, repair, antennas, detailed route, the routed repair and fill
+# Global route, repair, antennas, detailed route and fill
 route: cts
-	$(call stage,5_route,flow/route.tcl flow/eco.tcl $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/dont_use.txt $(FLOW_BUILD)/4_cts.odb,$(BACKEND_RUN) flow/route.tcl)
+	$(call stage,5_route,flow/route.tcl $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/dont_use.txt $(FLOW_BUILD)/4_cts.odb,$(BACKEND_RUN) flow/route.tcl)
+
+# Repair of the last misses on the extracted routed design, with the changed nets routed again
+eco: route
+	$(call stage,5_eco,flow/eco.tcl $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/dont_use.txt $(FLOW_BUILD)/5_route.odb,$(BACKEND_RUN) flow/eco.tcl)
 
 # Final database, netlist, DEF, GDS and picture
-final: route
-	$(call stage,6_final,flow/final.tcl flow/layout_image.py $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/5_route.odb,$(BACKEND_RUN) flow/final.tcl)
+final: eco
+	$(call stage,6_final,flow/final.tcl flow/layout_image.py $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/5_eco.odb,$(BACKEND_RUN) flow/final.tcl)
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb CHECK_SPEF=$(BACKEND_BUILD)/6_final.spef $(OPENROAD) -no_init -exit scripts/clock_groups.tcl \
 	    | grep clock_groups: > $(FLOW_BUILD)/reports/6_final_clock_groups.txt
 

@@ -1,6 +1,8 @@
 # Dace-CSG routed repair
-# Sourced by the routing stage after detailed routing, because a router that keeps its state
-# reroutes only the changed nets, where a new session routes the whole design again.
+source flow/setup.tcl
+open_stage $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
 set block [ord::get_db_block]
 set reports $build_dir/reports
 
@@ -28,8 +30,11 @@ proc clock_sink_slew {net} {
     return $worst
 }
 
-# Record every cell and its place before the repair
+# Record every cell but the fillers, and its place, before the repair
 foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        continue
+    }
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
@@ -38,7 +43,8 @@ extract_routed before
 report_slacks eco 5_3_eco_before
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_before_electrical.txt
 
-# Let the global router follow every change from here on
+# Take the fillers out so that repair cells find room, and let the global router follow every change
+remove_fillers
 global_route -start_incremental
 
 # Upsize the driver of every clock net whose sinks see more than 70 ps at the slow corner, which
@@ -101,7 +107,9 @@ set moved 0
 array set touched_net {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![info exists before($name)]} {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        continue
+    } elseif {![info exists before($name)]} {
         incr added
     } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
         incr resized
@@ -146,6 +154,12 @@ if {[repair_antennas]} {
     detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $reports/5_3_eco_antennas.txt
+
+# Fill the row gaps again, connect every supply pin and save the repaired design
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+check_supplies
+write_db $build_dir/5_eco.odb
 
 # Measure the repaired design
 extract_routed after

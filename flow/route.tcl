@@ -58,9 +58,6 @@ detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 64 -verbo
 check_antennas -report_file $reports/5_2_antennas.txt
 write_db $build_dir/5_2_droute.odb
 
-# Repair the last misses on extracted parasitics and route the changed nets
-source flow/eco.tcl
-
 # Fill every row gap with plain fillers of each threshold flavour, which carry no metal beyond the rails
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
