@@ -72,7 +72,9 @@ set first_stages {}
 foreach {clock other} {clk_core clk_ring clk_ring clk_core} {
     foreach inst $domain($clock) {
         lassign [net_source [[$inst findITerm D] getNet]] kind source
-        if {($kind eq "port" && ![string match scan_* $source]) || ($kind eq "inst" && $source in $domain($other))} {
+        # The reset synchronizers take their port through the synchronous reset gate, so know them by name too
+        if {($kind eq "port" && ![string match scan_* $source]) || ($kind eq "inst" && $source in $domain($other))
+                || [string match *sync*/first_stage* [$inst getName]]} {
             lappend first_stages $inst
         }
     }
