@@ -10,34 +10,45 @@ ASAP7 with the approved cell list, at 900 MHz, with eight SRAM macros.
 
 ![Layout of dace_csg](runs/layout.png)
 
-**Status: not signed off.** The frozen RTL (commit 461fb9b) has been taken
-to a routed, streamed layout and through a whole `signoff run` in both modes
-at both corners (run R04 under `runs/`, flow of commit 4d7ea71). The verdict
-was SIGNOFF FAIL: 22 checks passed, and gatesim, power, ir, slack, clocks,
-electrical and record failed. Every failure stands in `signoff/pending` with
-its figure. The picture is the final layout of R04, with the four tag macros
-in the middle of the south edge, the prediction queue copies west of them and
-the log macro in the south-west corner.
+The picture is the routed layout of run R05, drawn from its DEF: standard
+cells colored by top-level unit, the eight macros outlined and named, and the
+pins marked on the die edge by group. The four tag macros and the PLRU
+register file sit in the middle of the south half, the prediction queue
+copies west of them and the log macro in the south-west corner.
+
+**Status: not signed off. Release 1.0 is not cut.** The figures below come
+from run R05: the RTL of commit 011286a, routed by the flow of commit d18c0bb
+(whose routing steps commit 04f5eb3 keeps), measured before the routed repair
+stage, which did not finish in that session. Its whole `signoff run` gave
+SIGNOFF FAIL: the reset synchronizer at the end of scan chain 6 fails the
+crossings check, and hold (-5.6 ps at FF), slew (5 pins) and the VDD drop
+(3.09%) miss their limits. Gate simulation, power and the clock slew pass for
+the first time. Every open item stands in `signoff/pending` with its figure,
+and `runs/r05_closure.rst` gives the causes and the fixes made since.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack at least 0 | -33.5 ps on 1 of 18,723 endpoints | R04, sign-off |
-| hold at SS and FF, 8 ps uncertainty | at least 0 | -0.28 ps on 2 endpoints at FF | R04, sign-off |
-| model throughput | at least 450 M accesses/s | 450 | bench `workload`, commit 461fb9b |
-| west input register to east output register | at most 5 cycles | 5 | bench `workload`; `west_east` on the RTL and the R04 final netlist |
-| size | about 50,000 placed instances | 60,402 placed cells at 6 engines, the smallest count allowed; 55,375 synthesized | R04, sign-off |
-| clock skew and latency | ports within 5% or 30 ps of the mean | port skew 36 ps, mean latency 325 ps at SS | R04, sign-off (clocks check passes this item) |
-| outline | 1.6:1 at 54% starting utilization | core 210.816 x 131.760 um, 54.0% at floorplan | R04 |
-| routing | signals M1 to M7, supply M8 and M9 | as set, 0 router violations, DRC and LVS pass | R04, sign-off |
-| approved cells | nothing outside the set | 0 refused cells | R04, `check_cells.py` |
-| SLVT share | at most 28% | 3.2% | R04, `check_cells.py` |
-| scan shift at 100 MHz | every chain shifts | 9 chains, 8,906 flops (8 of 1,093 to 1,094 on `clk_core`, 157 on `clk_ring`) | R04 final netlist, `scan_shift` |
-| no unknown control output after reset | four-state simulation | pass on the RTL and the final netlist | R04 final netlist, `reset_xcheck` |
-| static IR drop | at most 3% per rail | not measured, the workload fails on the final netlist | R04 |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | R04, sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 90.0% (survivors listed below) | R04, sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack at least 0 | +17.0 ps | R05, sign-off |
+| hold at SS and FF, 8 ps uncertainty | at least 0 | -5.6 ps at FF on 9 of 18,727 endpoints (macro write data) | R05, sign-off |
+| model throughput | at least 450 M accesses/s | 450 | bench `workload`, commit 011286a |
+| west input register to east output register | at most 5 cycles | 5 | bench `workload`; `west_east` on the RTL |
+| size | about 50,000 placed instances (corrected plan: about 60,000) | 58,240 placed logic instances at 6 engines, the smallest count allowed; 55,439 synthesized | R05, `check_cells.py`, sign-off |
+| clock skew and latency | ports within 5% or 30 ps of the mean | port skew 23 ps at SS; mean register latency 341 ps, macros 49 ps ahead | R05, sign-off, `clock_groups.tcl` |
+| clock slew | at most 60 ps at TT | worst 26 ps | R05, sign-off |
+| slew | at most 320 ps at SS | 5 pins over, worst 352 ps | R05, sign-off |
+| outline | 1.6:1 at 54% starting utilization, die at most 29,276 um2 | core 210.816 x 131.760 um, die 29,276 um2, 58% after routing | R05, sign-off |
+| routing | signals M1 to M7, supply M8 and M9 | as set, 0 router violations, DRC and LVS pass | R05, sign-off |
+| approved cells | nothing outside the set | 0 refused cells | R05, `check_cells.py` |
+| SLVT share | at most 28% | 3.3% | R05, `check_cells.py` |
+| gate simulation | every run on both netlists | 12 of 12 runs on each | R05, sign-off |
+| power | measured from the workload window | 56.4 mW (macro power estimated) | R05, sign-off |
+| static IR drop | at most 3% per rail | VDD 3.09%, VSS within | R05, sign-off |
+| scan shift at 100 MHz | every chain shifts | 9 chains, 8,906 flops on the R04 final netlist; R05 not run | R04, `scan_shift` |
+| no unknown control output after reset | four-state simulation | pass on the RTL and the R04 final netlist; R05 not run | R04, `reset_xcheck` |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | R05, sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 95% (survivor 100 listed below) | R05, sign-off |
 
 ## What you need
 
@@ -59,8 +70,11 @@ test command. It prints one line per step and closes with `N passed, N failed`.
 | `make ci` | bench, coverage and mutants, the reset and latency checks and their failing cases, the flow through scan stitching with the cell, floorplan and early sign-off checks |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make place` | approved cells, synthesis, floorplan, pins, power grid, placement, scan, detailed placement |
-| `make route`, `make final` | clock tree, routing, fill, database, netlist, DEF, GDS and picture |
-| `make signoff` | everything from a clean checkout to GDS, the whole `signoff run`, and the own checks on the final netlist |
+| `make route` | clock tree, global routing with repair, antennas, detailed routing and fill |
+| `make eco`, `make final` | the routed repair (clock slew, tie cells, slew, setup, hold, with the changed nets routed again), then database, netlist, DEF, GDS and picture |
+| `make views` | LEF, SS and FF timing models, netlists, SPEF, standalone SDC, pin table and cell list of the final database |
+| `make signoff` | everything from a clean checkout to GDS, the own checks on the final netlist, the views, and the whole `signoff run`, which stops make on SIGNOFF FAIL |
+| `make release` | the release bars of `signoff run --release` on the final database |
 
 Stages keep their databases under `build/flow/` and run again only when the
 content of their inputs changes. Make `build/` a link to a folder of your
@@ -74,7 +88,7 @@ own under `/var/cache` if you want results to outlive the checkout.
 | `tb/` | the testbench, the cluster model it plays and the reference model |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the Tcl flow by stage, the pin order and the make rules |
-| `scripts/` | approved cell set, cell and floorplan checks, own simulation checks |
+| `scripts/` | approved cell set, cell and floorplan checks, own simulation checks, pin table, hold buffer classes, clock latency by group |
 | `tests/` | benches of the own checks, and `tests/cases/` with the bad inputs they must fail on |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | the plan, the interface specification, integration notes and the design review |
@@ -99,7 +113,9 @@ own under `/var/cache` if you want results to outlive the checkout.
 
 The RTL is frozen at commit 461fb9b with `NUM_ENGINES` at 6 (see the plan,
 RTL freeze). The outline follows from that synthesis: core 210.816 x 131.760
-um, die 215.136 x 136.080 um.
+um, die 215.136 x 136.080 um. Two changes followed in commit 011286a, each
+with its reason in the plan: four copies of the model's same-set flag (setup
+in R04) and the set-sequence rewind on a target change (a failing test).
 
 ## Own checks beside the sign-off command
 
@@ -116,18 +132,27 @@ does not measure, and each is shown failing once on a bad input.
 
 ## Open items
 
-- Gate simulation of the final netlist fails in every run from the first
-  ring read, while the synthesized netlist passes. The same final netlist
-  answers a ring read and passes the latency and reset checks in Icarus and
-  in a Verilator probe of our own, so the fault lies between the bench and
-  the netlist and is not found yet. Power and IR drop wait on it.
-- Setup misses by 33.5 ps on the model's same-set flag, which drives about
-  560 select inputs. Registering one copy of the flag per tag macro group is
-  the planned RTL change after the freeze (see R04).
-- Slew: 68 pins over 320 ps at SS and three clock leaves over 60 ps at TT,
-  because no design repair runs after routing yet.
-- Mutant survivors that still want a better test: 17 (bit 38 of a hash mask
-  in the model's tracked check), 96 (the sequential set order of engine 3
-  around a grant), 100 (bit 25 of the hit counter, a long counter).
-- The scan shift check runs only on a netlist (about ten minutes in Icarus),
-  so it is part of `make signoff` and not of CI.
+- Crossings: scan chain 6 of R05 ends on the core reset synchronizer's first
+  stage. The chain order now knows the reset synchronizers by name (commit
+  e8d9448); a new layout run is needed.
+- The routed repair stage (`flow/eco.tcl`) routes the whole design again in
+  a session of its own, and stops on EST-0104 inside the routing session. Its
+  repair part ran on R05 (37 tie cells, 2 slew buffers, 42 hold buffers), but
+  the rerouting did not finish, so hold, slew and the figures above are from
+  before it.
+- Hold: -5.6 ps at FF on 9 macro write-data endpoints. Slew: 5 pins over
+  320 ps at SS, worst 352 ps.
+- Static IR drop: VDD 3.09% at the PLRU register file near the south edge,
+  against 3%. Not worked on.
+- Scan shift is the largest class of hold buffers left (1,017 of 1,585 at the
+  clock tree stage).
+- Mutant survivor 100 (bit 25 of the hit counter) can only show after 2^25
+  hits, at least 37 ms of simulated time, far beyond the bench's 40-second
+  budget.
+- The own checks (`reset_xcheck`, `west_east`, `scan_shift`) and the views
+  were not run on the R05 final netlist.
+- `make signoff` has not yet run from a clean checkout to its end in one
+  command. The views have no TT corner, since the flow loads only SS and FF.
+- The engine count places about 16% above the 50,000 estimate even at 6
+  engines; the plan gives the synthesized size by unit and the corrected
+  planned size.
