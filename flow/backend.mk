@@ -23,9 +23,21 @@ route: cts
 eco: route
 	$(call stage,5_eco,flow/eco.tcl $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/dont_use.txt $(FLOW_BUILD)/5_route.odb,$(BACKEND_RUN) flow/eco.tcl)
 
+# Take the final views from the routed design, or from the routed repair with ROUTED_REPAIR=1. The repair's
+# second detailed routing pass stopped on a connectivity error in run R05, so it is off by default.
+ROUTED_REPAIR ?= 0
+ifeq ($(ROUTED_REPAIR),1)
+FINAL_SOURCE := $(FLOW_BUILD)/5_eco.odb
+FINAL_AFTER := eco
+else
+FINAL_SOURCE := $(FLOW_BUILD)/5_route.odb
+FINAL_AFTER := route
+endif
+export FINAL_SOURCE
+
 # Final database, netlist, DEF, GDS and picture
-final: eco
-	$(call stage,6_final,flow/final.tcl flow/layout_image.py $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/5_eco.odb,$(BACKEND_RUN) flow/final.tcl)
+final: $(FINAL_AFTER)
+	$(call stage,6_final,flow/final.tcl flow/layout_image.py $(SETUP) $(CORE_SDC) $(FINAL_SOURCE),$(BACKEND_RUN) flow/final.tcl)
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb CHECK_SPEF=$(BACKEND_BUILD)/6_final.spef $(OPENROAD) -no_init -exit scripts/clock_groups.tcl \
 	    | grep clock_groups: > $(FLOW_BUILD)/reports/6_final_clock_groups.txt
 

@@ -1,7 +1,7 @@
 # Dace-CSG final views
 source flow/setup.tcl
 set backend_dir [expr {[info exists ::env(BACKEND_BUILD)] ? $::env(BACKEND_BUILD) : "build/backend"}]
-open_stage $build_dir/5_eco.odb
+open_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "$build_dir/5_route.odb"}]
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set reports $build_dir/reports

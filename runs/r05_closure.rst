@@ -15,9 +15,14 @@ The routed database before the repair (``5_2_droute.odb``, 0 router
 violations) was kept. The checkout was moved to commit 04f5eb3, which makes
 the repair a stage of its own again and changes nothing before it, the fill
 and write steps of the routing stage were run by hand on that database, and
-``make signoff`` went on from there. The repair stage then started a full
-second detailed routing pass, and the session ended before it finished. The
-figures below are therefore those of the routed database without the repair:
+``make signoff`` went on from there. The repair stage, in a session of its
+own, made its changes (37 tie cells, 2 slew buffers, 42 hold buffers on 42
+endpoints) and then started a full second detailed routing pass, which stopped
+after about 30 minutes::
+
+    Error: checkConnectivity break, net obs_data[79]
+
+The figures below are therefore those of the routed database without the repair:
 its final stage and a whole ``signoff run`` were run on a copy
 (``build/flow_noeco``). The record run (``--record``) repeated that sign-off
 from the main checkout.
@@ -131,9 +136,11 @@ Causes and what follows
   hold buffers before it stopped; the slew misses were left to the same stage,
   which also gives each of the 37 tie loads its own cell.
 - The routed repair in a session of its own routes the whole design again,
-  about as long as the first detailed routing, as a trial on the R04 database
-  had shown. Within the routing session it stops on EST-0104. The trial that
-  ran the repair without the router ran in a session of its own, so it could
-  not show the stop.
+  as a trial on the R04 database had shown, and in R05 that pass stopped on a
+  connectivity break of a port net that the repair had not touched. Within
+  the routing session the repair stops on EST-0104. The trial that ran the
+  repair without the router ran in a session of its own, so it could not show
+  that stop. The flow now takes the final views from the routed design unless
+  ``ROUTED_REPAIR=1`` is given, so ``make signoff`` rebuilds what R05 measured.
 - The VDD drop is 0.09 points over at the PLRU register file near the south
   edge, between two bump columns. It was not worked on.

@@ -19,7 +19,7 @@ copies west of them and the log macro in the south-west corner.
 **Status: not signed off. Release 1.0 is not cut.** The figures below come
 from run R05: the RTL of commit 011286a, routed by the flow of commit d18c0bb
 (whose routing steps commit 04f5eb3 keeps), measured before the routed repair
-stage, which did not finish in that session. Its whole `signoff run` gave
+stage, whose second routing pass stopped on a connectivity error. Its whole `signoff run` gave
 SIGNOFF FAIL: the reset synchronizer at the end of scan chain 6 fails the
 crossings check, and hold (-5.6 ps at FF), slew (5 pins) and the VDD drop
 (3.09%) miss their limits. Gate simulation, power and the clock slew pass for
@@ -71,7 +71,8 @@ test command. It prints one line per step and closes with `N passed, N failed`.
 | `make bench` | the twelve testbench runs on the RTL |
 | `make place` | approved cells, synthesis, floorplan, pins, power grid, placement, scan, detailed placement |
 | `make route` | clock tree, global routing with repair, antennas, detailed routing and fill |
-| `make eco`, `make final` | the routed repair (clock slew, tie cells, slew, setup, hold, with the changed nets routed again), then database, netlist, DEF, GDS and picture |
+| `make final` | database, netlist, DEF, GDS and picture of the routed design |
+| `make eco`, `make final ROUTED_REPAIR=1` | the routed repair (clock slew, tie cells, slew, setup, hold, with the changed nets routed again) and the final views from it; off by default, see the open items |
 | `make views` | LEF, SS and FF timing models, netlists, SPEF, standalone SDC, pin table and cell list of the final database |
 | `make signoff` | everything from a clean checkout to GDS, the own checks on the final netlist, the views, and the whole `signoff run`, which stops make on SIGNOFF FAIL |
 | `make release` | the release bars of `signoff run --release` on the final database |
@@ -136,10 +137,11 @@ does not measure, and each is shown failing once on a bad input.
   stage. The chain order now knows the reset synchronizers by name (commit
   e8d9448); a new layout run is needed.
 - The routed repair stage (`flow/eco.tcl`) routes the whole design again in
-  a session of its own, and stops on EST-0104 inside the routing session. Its
-  repair part ran on R05 (37 tie cells, 2 slew buffers, 42 hold buffers), but
-  the rerouting did not finish, so hold, slew and the figures above are from
-  before it.
+  a session of its own, and in R05 that pass stopped on
+  `checkConnectivity break, net obs_data[79]`; inside the routing session the
+  repair stops on EST-0104. Its repair part ran on R05 (37 tie cells, 2 slew
+  buffers, 42 hold buffers), so hold and slew are from before it. The stage is
+  off by default (`ROUTED_REPAIR=1` runs it), so `make signoff` rebuilds R05.
 - Hold: -5.6 ps at FF on 9 macro write-data endpoints. Slew: 5 pins over
   320 ps at SS, worst 352 ps.
 - Static IR drop: VDD 3.09% at the PLRU register file near the south edge,
