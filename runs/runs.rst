@@ -21,3 +21,7 @@ freeze. R04 is the frozen RTL of commit 461fb9b with the flow of commit
 of commit d18c0bb, whose routing steps commit 04f5eb3 keeps unchanged, and its
 figures are those before the routed repair stage (see its record). DRC is the
 router's count and the kit deck's verdict, which passed in every routed run.
+
+``signoff.csv`` beside this file holds the main figures of R05 as the
+``signoff run --record`` of that run wrote them; the record check compares
+every later run with it.
