@@ -6,6 +6,12 @@ read_constraints constraints/func.sdc
 # Free the scan enable while repairing, since a constant net gets neither a port buffer nor a fanout tree
 unset_case_analysis [get_ports scan_en]
 
+# Give every constant input a tie cell of its own beside it, since synthesis leaves one tie cell
+# for each module and a constant net has no path that timing repair would see
+foreach port [list "[lindex $tie_low 0]/[lindex $tie_low 1]" "[lindex $tie_high 0]/[lindex $tie_high 1]"] {
+    repair_tie_fanout -separation 0.5 $port
+}
+
 # Estimate wire parasitics from the placement
 estimate_parasitics -placement
 

@@ -71,13 +71,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $clock_upsized clock drivers upsized"
 
-# Give every constant input a tie cell of its own beside it. Synthesis leaves one tie cell for each
-# module, and in the model one of them drove 23 pins across the macro field at 469 ps, which no timing
-# repair sees because a constant net has no path.
-foreach port [list "[lindex $tie_low 0]/[lindex $tie_low 1]" "[lindex $tie_high 0]/[lindex $tie_high 1]"] {
-    repair_tie_fanout -separation 0.5 $port
-}
-
 # Repair slew, capacitance, setup and hold on the extracted parasitics, with the scan enable free
 unset_case_analysis [get_ports scan_en]
 repair_design

@@ -26,7 +26,19 @@ unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -verbose
+
+# Repair hold at the macro inputs to 10 ps more than elsewhere. In run R05 their hold slack fell
+# 7.6 ps from global route to extraction, on the macro clock pins' own wires, against at most 2 ps
+# at the registers. The wider margin holds for this repair only.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_clock_pins [get_pins [$inst getName]/clk]
+    }
+}
+set_clock_uncertainty -hold 18 $macro_clock_pins
 repair_timing -hold -hold_margin 2 -verbose
+set_clock_uncertainty -hold 8 $macro_clock_pins
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
 set_case_analysis 0 [get_ports scan_en]
