@@ -23,9 +23,8 @@ route: cts
 eco: route
 	$(call stage,5_eco,flow/eco.tcl $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/dont_use.txt $(FLOW_BUILD)/5_route.odb,$(BACKEND_RUN) flow/eco.tcl)
 
-# Take the final views from the routed design, or from the routed repair with ROUTED_REPAIR=1. The repair's
-# second detailed routing pass stopped on a connectivity error in run R05, so it is off by default.
-ROUTED_REPAIR ?= 0
+# Take the final views from the routed repair, or from the routed design with ROUTED_REPAIR=0
+ROUTED_REPAIR ?= 1
 ifeq ($(ROUTED_REPAIR),1)
 FINAL_SOURCE := $(FLOW_BUILD)/5_eco.odb
 FINAL_AFTER := eco

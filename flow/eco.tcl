@@ -30,6 +30,23 @@ proc clock_sink_slew {net} {
     return $worst
 }
 
+# Route the changed nets in detail. The router can stop on a net that the repair never touched
+# (a broken connection or a pin without access); its wires are then removed and the routing run again.
+proc route_changes {} {
+    global reports block
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+            return
+        }
+        if {![regexp {net ([^ ,]+)} $message -> name] || [set net [$block findNet $name]] eq "NULL" || [$net getWire] eq "NULL"} {
+            error "eco: detailed route failed: $message"
+        }
+        puts "eco: detailed route stopped on net $name, whose wires are removed before routing again"
+        odb::dbWire_destroy [$net getWire]
+    }
+    error "eco: detailed route failed three times"
+}
+
 # Record every cell but the fillers, and its place, before the repair
 foreach inst [$block getInsts] {
     if {[string match FILLER* [[$inst getMaster] getName]]} {
@@ -43,15 +60,12 @@ extract_routed before
 report_slacks eco 5_3_eco_before
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_before_electrical.txt
 
-# Take the fillers out so that repair cells find room, and let the global router follow every change
-remove_fillers
-global_route -start_incremental
-
 # Upsize the driver of every clock net whose sinks see more than 70 ps at the slow corner, which
 # keeps the clock slew under the 60 ps that the specification sets at the typical corner
 set clock_next [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
     BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R]
 set clock_upsized 0
+set clock_weak {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $clock_next $master]} {
@@ -64,10 +78,33 @@ foreach inst [$block getInsts] {
     }
     set slew [clock_sink_slew $net]
     if {$slew > 70e-12} {
-        $inst swapMaster [[ord::get_db] findMaster [dict get $clock_next $master]]
-        incr clock_upsized
-        puts [format "eco: %s %s to %s, sink slew %.1f ps" [$inst getName] $master [dict get $clock_next $master] [expr {1e12 * $slew}]]
+        lappend clock_weak [list $inst $master $slew]
     }
+}
+
+# Keep the routed design as it is when nothing misses
+set missing [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [sta::worst_slack_scene [sta::find_scene fast] min] < 0
+    || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 || [llength $clock_weak] > 0}]
+if {!$missing} {
+    set change_report [open $reports/5_3_eco_changes.txt w]
+    puts $change_report "added 0\nresized 0\nmoved 0\nremoved 0\nclock_drivers_upsized 0\nnets_rerouted 0"
+    close $change_report
+    puts "eco: nothing misses on the routed design, which is kept unchanged"
+    write_db $build_dir/5_eco.odb
+    report_slacks eco 5_3_eco_after
+    exit
+}
+
+# Take the fillers out so that repair cells find room, and let the global router follow every change
+remove_fillers
+global_route -start_incremental
+
+# Upsize the weak clock drivers
+foreach entry $clock_weak {
+    lassign $entry inst master slew
+    $inst swapMaster [[ord::get_db] findMaster [dict get $clock_next $master]]
+    incr clock_upsized
+    puts [format "eco: %s %s to %s, sink slew %.1f ps" [$inst getName] $master [dict get $clock_next $master] [expr {1e12 * $slew}]]
 }
 puts "eco: $clock_upsized clock drivers upsized"
 
@@ -142,9 +179,9 @@ puts "eco: [string map {"\n" ", "} [string trim [exec cat $reports/5_3_eco_chang
 
 # Route the changed nets again, and repair antennas once more if the new wires break the rule
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+route_changes
 if {[repair_antennas]} {
-    detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    route_changes
 }
 check_antennas -report_file $reports/5_3_eco_antennas.txt
 
