@@ -47,6 +47,53 @@ proc route_changes {} {
     error "eco: detailed route failed three times"
 }
 
+# Give a changed net new route guides by hand: its pins' routing cells on M1 to M4, and the box around
+# all its pins on M2 to M4. A global route in this session would route every net again and change the
+# guides of nets that the repair never touched.
+proc give_guides {net} {
+    global block
+    set tech [ord::get_db_tech]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set die [$block getDieArea]
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    if {[llength $boxes] < 2} {
+        return
+    }
+    $net clearGuides
+    set x0 [$die xMax]; set y0 [$die yMax]; set x1 0; set y1 0
+    foreach box $boxes {
+        lassign [gcell_box $xs $ys $die [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+        foreach {layer above} {M1 M2 M2 M3 M3 M4 M4 M5} {
+            odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $above] [odb::new_Rect $bx0 $by0 $bx1 $by1] 0
+        }
+        set x0 [expr {min($x0, $bx0)}]; set y0 [expr {min($y0, $by0)}]
+        set x1 [expr {max($x1, $bx1)}]; set y1 [expr {max($y1, $by1)}]
+    }
+    foreach {layer above} {M2 M3 M3 M4 M4 M5} {
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $above] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+}
+
+# Widen a box to whole routing cells, one cell more on each side, inside the die
+proc gcell_box {xs ys die x0 y0 x1 y1} {
+    set gx0 [lindex $xs 0]; set gy0 [lindex $ys 0]
+    foreach x $xs { if {$x <= $x0} { set gx0 $x } }
+    foreach y $ys { if {$y <= $y0} { set gy0 $y } }
+    set step [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set gx1 [expr {$gx0 + $step * (1 + ($x1 - $gx0) / $step)}]
+    set gy1 [expr {$gy0 + $step * (1 + ($y1 - $gy0) / $step)}]
+    return [list [expr {max([$die xMin], $gx0 - $step)}] [expr {max([$die yMin], $gy0 - $step)}] \
+        [expr {min([$die xMax], $gx1 + $step)}] [expr {min([$die yMax], $gy1 + $step)}]]
+}
+
 # Record every cell but the fillers, and its place, before the repair
 foreach inst [$block getInsts] {
     if {[string match FILLER* [[$inst getMaster] getName]]} {
@@ -95,9 +142,8 @@ if {!$missing} {
     exit
 }
 
-# Take the fillers out so that repair cells find room, and let the global router follow every change
+# Take the fillers out so that repair cells find room
 remove_fillers
-global_route -start_incremental
 
 # Upsize the weak clock drivers
 foreach entry $clock_weak {
@@ -162,9 +208,15 @@ foreach name [array names before] {
     }
 }
 foreach name [array names touched_net] {
-    set wire [$touched_net($name) getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    give_guides $touched_net($name)
+}
+
+# Remove every signal wire and route the whole design again on its guides. Routing only the changed
+# nets around the kept wires left the detailed router with 0.9 million violations in its first pass
+# on R06, in a session of its own and with either new or kept guides.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
 set change_report [open $reports/5_3_eco_changes.txt w]
@@ -178,7 +230,6 @@ close $change_report
 puts "eco: [string map {"\n" ", "} [string trim [exec cat $reports/5_3_eco_changes.txt]]]"
 
 # Route the changed nets again, and repair antennas once more if the new wires break the rule
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 route_changes
 if {[repair_antennas]} {
     route_changes

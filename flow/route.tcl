@@ -21,11 +21,13 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $repo
 estimate_parasitics -global_routing
 report_slacks route 5_1_grt_before_repair
 
-# Repair slew, setup and hold on global route parasitics, with the scan enable free for the shift paths
+# Repair slew, setup and hold on global route parasitics, with the scan enable free for the shift paths.
+# The margins cover what extraction took back in run R06: 13.4 ps of setup on the worst path, 3 ps of
+# hold, and slews that rose past 320 ps on 13 pins that global route had within it.
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -verbose
+repair_design -slew_margin 15
+repair_timing -setup -setup_margin 15 -verbose
 
 # Repair hold at the macro inputs to 10 ps more than elsewhere. In run R05 their hold slack fell
 # 7.6 ps from global route to extraction, on the macro clock pins' own wires, against at most 2 ps
@@ -37,7 +39,7 @@ foreach inst [$block getInsts] {
     }
 }
 set_clock_uncertainty -hold 18 $macro_clock_pins
-repair_timing -hold -hold_margin 2 -verbose
+repair_timing -hold -hold_margin 4 -verbose
 set_clock_uncertainty -hold 8 $macro_clock_pins
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
