@@ -114,15 +114,17 @@ The block has one supply, VDD and VSS, at 0.63 V at the slow corner. Its
 supply pins are the M9 straps, which run north to south across the whole
 block. Connect the chip grid to every M9 strap.
 
-The block holds its static IR drop within 3% of the supply on each rail
-(18.9 mV at 0.63 V), measured from its M9 pins. The figure assumes that the
-chip feeds each rail from a bump array at a 43.2 um pitch both ways, with one
-source point on an M9 strap under each bump, 15 points for each rail, and the
-VSS columns midway between the VDD columns. The points are listed in the
-``[power]`` table of the sign-off configuration. A sparser feed raises the
-drop. The drop of the chip grid up
-to those pins adds to it, so the chip must keep its own share of the total
-budget down to the pins. For the chip's IR analysis the macros count with the
+The block holds its static IR drop within 3% of the supply on each rail,
+measured from its M9 pins with the power of the workload run at the typical
+corner (0.7 V, so 21 mV). The figure assumes that the chip feeds each rail
+from a bump array at a 43.2 um pitch both ways, with one source point on an
+M9 strap under each bump, 15 points for each rail, and the VSS columns
+midway between the VDD columns. The points are listed in the ``[power]``
+table of the sign-off configuration. A single point under each bump is the
+pessimistic case, since a bump pad also touches the strap along its width,
+and a sparser feed raises the drop. The drop of the chip grid up to those
+pins adds to it, so the chip must keep its own share of the total budget
+down to the pins. For the chip's IR analysis the macros count with the
 figures below, and the logic with the block's power from its sign-off run.
 
 ===================== ===== ==========
