@@ -69,7 +69,8 @@ are the testbench's plusargs (``+test=NAME``), as listed in the README.
        the rails only where straps happen to overlap.
      - high
      - Straps on every layer from M5 to M9, with the cut pitches that the
-       ASAP7 deck needs.
+       ASAP7 deck needs. From run R06 the M8 and M9 straps come every
+       10.8 um, which took the VDD drop from 3.09% (R05) to 2.75%.
      - sign-off run, grid and ir checks
    * - R8
      - A register behind a closed clock gate sees no edge during reset, so an
@@ -102,7 +103,9 @@ are the testbench's plusargs (``+test=NAME``), as listed in the README.
        macro clock pin has a buffer of its own on a tap 80 ps ahead of the
        registers at SS, which covers the hold without buffers on the inputs
        (617 hold buffers at the macro pins in R04, 3 after the change at the
-       clock tree stage).
+       clock tree stage). From run R06 the global route repair gives the
+       macro inputs 10 ps more hold margin than the registers, since their
+       slack fell 7.6 ps from global route to extraction in R05.
      - the hold reports of every routed run at the fast corner, and the
        ``slack`` check of sign-off
    * - S1

@@ -102,3 +102,34 @@ The final netlist holds 58,412 logic instances and 8 macros, SLVT 3.3%, no
 refused cell. The own checks on it passed (``reset_xcheck``, ``west_east`` at
 5 cycles, ``scan_shift`` through 9 chains and 8,909 flops), the hand-off views
 were written, and the pin table equals ``doc/pin_table.txt``.
+
+R06E: the routed repair on R06, signed off
+------------------------------------------
+
+The repaired database of that trial (``5_eco.odb``) went through the final
+stage of commit 11b1477 (``FINAL_SOURCE`` set to it, unchanged since) and a
+whole ``signoff run`` in the R06 checkout, with the pending list empty as in
+commit 0f11a11. This run is called R06E. It was assembled by hand from two
+commits' stages and is not a ``make signoff`` of one commit::
+
+    PASS  crossings    5 of 5 items passed, 245 s
+    PASS  electrical   13 of 13 items passed, 345 s
+    PASS  slack        36 of 36 items passed, 349 s
+    PASS  ir           2 of 2 items passed, 964 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dace_csg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check was not applicable because the checkout in ``/var/cache`` has
+no locked limits beside it; the limits file that the configuration includes
+is the locked copy.
+
+============================= ============== ==============
+Item                          R06            R06E
+============================= ============== ==============
+setup at SS, ``func``         -5.8 ps        +5.1 ps
+hold at FF                    -4.0 ps        +0.2 ps
+pins over 320 ps at SS        13             0
+placed cells                  58,412 logic   58,429
+VDD / VSS drop                2.75% / 1.93%  2.75% / 1.93%
+power, workload window        56.4 mW        56.4 mW
+============================= ============== ==============

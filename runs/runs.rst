@@ -14,6 +14,7 @@ R03  13225eb routed, GDS, whole sign-off  +27.2      0       -2.2      0        
 R04  4d7ea71 routed, GDS, whole sign-off  -33.5      -33.5   -0.3      0        0        8,408 um2 cells
 R05  04f5eb3 routed, GDS, whole sign-off  +17.0      0       -5.6      0        0        8,137 um2 cells
 R06  11b1477 routed, GDS, whole sign-off  -5.8       -5.8    -1.2      0        0        8,149 um2 cells
+R06E d8f4da4 R06 repaired, whole sign-off  +5.1       0       +0.2      0        0        8,150 um2 cells
 ==== ======= ============================ ========== ======= ========= ======== ======== ===============
 
 R02 and R03 were built from the working tree of the commit named, before the
@@ -22,7 +23,7 @@ freeze. R04 is the frozen RTL of commit 461fb9b with the flow of commit
 of commit d18c0bb, whose routing steps commit 04f5eb3 keeps unchanged, and its
 figures are those before the routed repair stage (see its record). R06 ran
 without the routed repair, which was then tried on a copy of its routed
-database. DRC is the
+database; R06E is that repaired copy, signed off (SIGNOFF PASS). DRC is the
 router's count and the kit deck's verdict, which passed in every routed run.
 
 ``signoff.csv`` beside this file holds the main figures of R05 as the
