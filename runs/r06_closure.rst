@@ -133,3 +133,12 @@ placed cells                  58,412 logic   58,429
 VDD / VSS drop                2.75% / 1.93%  2.75% / 1.93%
 power, workload window        56.4 mW        56.4 mW
 ============================= ============== ==============
+
+The same database then passed ``signoff run --release`` (SIGNOFF PASS, 28
+checks) and a run with ``--record``, which wrote ``runs/signoff.csv``. In its
+checkout, ``check_cells.py`` (58,429 logic cells, SLVT 3.3%, none refused),
+``reset_xcheck``, ``west_east`` (5 cycles) and ``scan_shift`` (9 chains,
+8,909 flops) passed on its final netlist, and ``make views-only`` wrote and
+checked every view, with the pin table equal to ``doc/pin_table.txt``. The
+cell list of that run is ``runs/r06e_cells.txt``, as ``check_cells.py``
+wrote it.

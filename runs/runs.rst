@@ -26,6 +26,6 @@ without the routed repair, which was then tried on a copy of its routed
 database; R06E is that repaired copy, signed off (SIGNOFF PASS). DRC is the
 router's count and the kit deck's verdict, which passed in every routed run.
 
-``signoff.csv`` beside this file holds the main figures of R05 as the
+``signoff.csv`` beside this file holds the main figures of R06E as the
 ``signoff run --record`` of that run wrote them; the record check compares
 every later run with it.

@@ -10,48 +10,61 @@ ASAP7 with the approved cell list, at 900 MHz, with eight SRAM macros.
 
 ![Layout of dace_csg](runs/layout.png)
 
-The picture is the routed layout of run R05, drawn from its DEF: standard
+The picture is the routed layout of run R06E, drawn from its DEF: standard
 cells colored by top-level unit, the eight macros outlined and named, and the
 pins marked on the die edge by group. The four tag macros and the PLRU
 register file sit in the middle of the south half, the prediction queue
 copies west of them and the log macro in the south-west corner.
 
-**Status: not signed off. Release 1.0 is not cut.** The figures below come
-from run R05: the RTL of commit 011286a, routed by the flow of commit d18c0bb
-(whose routing steps commit 04f5eb3 keeps), measured before the routed repair
-stage, whose second routing pass stopped on a connectivity error. Its whole `signoff run`, repeated with
-`--record` to write `runs/signoff.csv`, passed 24 checks and left four open:
-the reset synchronizer at the end of scan chain 6 fails the crossings check,
-and hold (-5.6 ps at FF), slew (5 pins) and the VDD drop (3.09%) miss their
-limits. Its verdict was SIGNOFF FAIL only because the record check's own
-pending row was still listed; that row is now removed. Gate simulation, power and the clock slew pass for
-the first time. Every open item stands in `signoff/pending` with its figure,
-and `runs/r05_closure.rst` gives the causes and the fixes made since.
+**Status: SIGNOFF PASS on run R06E, a repaired copy of run R06; not yet from one `make signoff` of a single commit. Release 1.0 is not cut.**
+
+R06 is `make signoff` of commit 11b1477 from a clean checkout, with the
+routed repair off. It missed setup by 5.8 ps, hold by 4.0 ps and slew on 13
+pins, all within limits at global route. R06E is its routed database after
+the routed repair stage of commit d8f4da4, the final stage, and a whole
+`signoff run` with an empty pending list: SIGNOFF PASS with 28 checks passed,
+and again with `--release`. `runs/signoff.csv` holds its figures from a run
+with `--record`. `runs/r06_closure.rst` gives both runs.
+
+Commit 0f11a11 builds the same in one command: it repairs at global route
+with the margins that R06 lost to extraction and runs the routed repair by
+default. Its `make signoff` from a clean checkout (run R08) was
+still running when these figures were written: it reached the routed repair
+with setup +12.9 ps, hold -1.7 ps and 2 slew misses on the routed design, and
+it has no verdict.
 
 ## Targets and results
 
+The figures come from run R06E: the routed design of run R06 (commit 11b1477,
+`make signoff` from a clean checkout with the routed repair off), repaired by
+the routed repair stage of commit d8f4da4, then the final stage and a whole
+`signoff run` with an empty pending list (SIGNOFF PASS, 28 checks passed).
+
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack at least 0 | +17.0 ps | R05, sign-off |
-| hold at SS and FF, 8 ps uncertainty | at least 0 | -5.6 ps at FF on 9 of 18,727 endpoints (macro write data) | R05, sign-off |
-| model throughput | at least 450 M accesses/s | 450 | bench `workload`, commit 011286a |
-| west input register to east output register | at most 5 cycles | 5 | bench `workload`; `west_east` on the RTL |
-| size | about 50,000 placed instances (corrected plan: about 60,000) | 58,240 placed logic instances at 6 engines, the smallest count allowed; 55,439 synthesized | R05, `check_cells.py`, sign-off |
-| clock skew and latency | ports within 5% or 30 ps of the mean | port skew 23 ps at SS; mean register latency 341 ps, macros 49 ps ahead | R05, sign-off, `clock_groups.tcl` |
-| clock slew | at most 60 ps at TT | worst 26 ps | R05, sign-off |
-| slew | at most 320 ps at SS | 5 pins over, worst 352 ps | R05, sign-off |
-| outline | 1.6:1 at 54% starting utilization, die at most 29,276 um2 | core 210.816 x 131.760 um, die 29,276 um2, 58% after routing | R05, sign-off |
-| routing | signals M1 to M7, supply M8 and M9 | as set, 0 router violations, DRC and LVS pass | R05, sign-off |
-| approved cells | nothing outside the set | 0 refused cells | R05, `check_cells.py` |
-| SLVT share | at most 28% | 3.3% | R05, `check_cells.py` |
-| gate simulation | every run on both netlists | 12 of 12 runs on each | R05, sign-off |
-| power | measured from the workload window | 56.4 mW (macro power estimated) | R05, sign-off |
-| static IR drop | at most 3% per rail | VDD 3.09%, VSS within | R05, sign-off |
-| scan shift at 100 MHz | every chain shifts | 9 chains, 8,909 flops (8 of 1,094 on `clk_core`, 157 on `clk_ring`) | R05 final netlist, `scan_shift` |
-| no unknown control output after reset | four-state simulation | pass on the RTL and the final netlist | R05 final netlist, `reset_xcheck`; `west_east` passes there too |
-| hand-off views | LEF, SS and FF models, netlists, SPEF, standalone SDC, pin table, cell list | every view written and checked; pin table equal to `doc/pin_table.txt` | R05, `make views-only` |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | R05, sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 95% (survivor 100 listed below) | R05, sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack at least 0 | +5.1 ps (`func`), +4.7 ps (`shift`) | R06E, sign-off |
+| hold at SS and FF, 8 ps uncertainty | at least 0 | +0.2 ps at FF | R06E, sign-off |
+| model throughput | at least 450 M accesses/s | 450 | bench `workload`, R06E sign-off |
+| west input register to east output register | at most 5 cycles | 5 | bench `workload`; `west_east` on the R06E final netlist |
+| size | about 50,000 placed instances (corrected plan: about 60,000) | 58,429 placed cells at 6 engines, the smallest count allowed; 55,439 synthesized | R06E, sign-off |
+| clock skew and latency | ports within 5% or 30 ps of the mean | port skew 23 ps at SS; mean register latency 344 ps, macros 50 ps ahead | R06E, sign-off; R06, `clock_groups.tcl` |
+| clock slew | at most 60 ps at TT | worst 24 ps | R06E, sign-off |
+| slew | at most 320 ps at SS | no pin over | R06E, sign-off |
+| outline | 1.6:1 at 54% starting utilization, die at most 29,276 um2 | core 210.816 x 131.760 um, die 29,276 um2, 58.4% after routing | R06E, sign-off |
+| routing | signals M1 to M7, supply M8 and M9 | as set, 0 router violations, DRC and LVS pass | R06E, sign-off |
+| approved cells | nothing outside the set | 0 refused cells | R06E, `check_cells.py` |
+| SLVT share | at most 28% | 3.3% (1,910 of 58,429) | R06E, `check_cells.py` |
+| gate simulation | every run on both netlists | 12 of 12 runs on each | R06E, sign-off |
+| power | measured from the workload window | 56.4 mW (macro power estimated) | R06E, sign-off |
+| static IR drop | at most 3% per rail | VDD 2.75%, VSS 1.93% | R06E, sign-off |
+| scan shift at 100 MHz | every chain shifts | 9 chains, 8,909 flops (8 of 1,094 on `clk_core`, 157 on `clk_ring`) | R06E final netlist, `scan_shift` |
+| no unknown control output after reset | four-state simulation | pass on the RTL and the final netlist | R06E final netlist, `reset_xcheck` |
+| hand-off views | LEF, SS and FF models, netlists, SPEF, standalone SDC, pin table, cell list | every view written and checked; pin table equal to `doc/pin_table.txt` | R06E, `make views-only` |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | R06E, sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 95% (survivor 100 listed below) | R06E, sign-off |
+
+The own checks and the views were run on R06E's final database in its
+checkout, after its sign-off.
 
 ## What you need
 
@@ -74,8 +87,8 @@ test command. It prints one line per step and closes with `N passed, N failed`.
 | `make bench` | the twelve testbench runs on the RTL |
 | `make place` | approved cells, synthesis, floorplan, pins, power grid, placement, scan, detailed placement |
 | `make route` | clock tree, global routing with repair, antennas, detailed routing and fill |
-| `make final` | database, netlist, DEF, GDS and picture of the routed design |
-| `make eco`, `make final ROUTED_REPAIR=1` | the routed repair (clock slew, tie cells, slew, setup, hold, with the changed nets routed again) and the final views from it; off by default, see the open items |
+| `make final` | database, netlist, DEF, GDS and picture of the repaired design (`ROUTED_REPAIR=0` takes the routed design) |
+| `make eco` | the routed repair on extracted parasitics (clock drivers, slew, setup, hold), which keeps the routed design when nothing misses and otherwise routes the whole design again on its guides |
 | `make views` | LEF, SS and FF timing models, netlists, SPEF, standalone SDC, pin table and cell list of the final database |
 | `make signoff` | everything from a clean checkout to GDS, the own checks on the final netlist, the views, and the whole `signoff run`, which stops make on SIGNOFF FAIL |
 | `make release` | the release bars of `signoff run --release` on the final database |
@@ -136,26 +149,18 @@ does not measure, and each is shown failing once on a bad input.
 
 ## Open items
 
-- Crossings: scan chain 6 of R05 ends on the core reset synchronizer's first
-  stage. The chain order now knows the reset synchronizers by name (commit
-  e8d9448); a new layout run is needed.
-- The routed repair stage (`flow/eco.tcl`) routes the whole design again in
-  a session of its own, and in R05 that pass stopped on
-  `checkConnectivity break, net obs_data[79]`; inside the routing session the
-  repair stops on EST-0104. Its repair part ran on R05 (37 tie cells, 2 slew
-  buffers, 42 hold buffers), so hold and slew are from before it. The stage is
-  off by default (`ROUTED_REPAIR=1` runs it), so `make signoff` rebuilds R05.
-- Hold: -5.6 ps at FF on 9 macro write-data endpoints. Slew: 5 pins over
-  320 ps at SS, worst 352 ps.
-- Static IR drop: VDD 3.09% at the PLRU register file near the south edge,
-  against 3%. Not worked on.
-- Scan shift is the largest class of hold buffers left (1,017 of 1,585 at the
-  clock tree stage).
+- One `make signoff` of a single commit has not yet given SIGNOFF PASS, so
+  release 1.0 is not cut. Run R08 (commit 0f11a11) is the candidate, and
+  `make release` then runs the release bars on its database.
+
+- Scan shift is the largest class of hold buffers (1,017 of 1,585 at the
+  clock tree stage). Its cause is the skew between the A4 and A3 word
+  registers, which the clock tree leaves at about 60 ps.
 - Mutant survivor 100 (bit 25 of the hit counter) can only show after 2^25
   hits, at least 37 ms of simulated time, far beyond the bench's 40-second
   budget.
-- `make signoff` has not yet run from a clean checkout to its end in one
-  command. The views have no TT corner, since the flow loads only SS and FF.
-- The engine count places about 16% above the 50,000 estimate even at 6
+- The views have no TT corner, since the flow loads only SS and FF, and the
+  supply pins are the M9 straps only (the M8 straps lie under them).
+- The engine count places about 17% above the 50,000 estimate even at 6
   engines; the plan gives the synthesized size by unit and the corrected
   planned size.
