@@ -15,6 +15,7 @@ R04  4d7ea71 routed, GDS, whole sign-off  -33.5      -33.5   -0.3      0        
 R05  04f5eb3 routed, GDS, whole sign-off  +17.0      0       -5.6      0        0        8,137 um2 cells
 R06  11b1477 routed, GDS, whole sign-off  -5.8       -5.8    -1.2      0        0        8,149 um2 cells
 R06E d8f4da4 R06 repaired, whole sign-off  +5.1       0       +0.2      0        0        8,150 um2 cells
+R08  0f11a11 make signoff, SIGNOFF PASS    +8.4       0       +2.3      0        0        8,169 um2 cells
 ==== ======= ============================ ========== ======= ========= ======== ======== ===============
 
 R02 and R03 were built from the working tree of the commit named, before the

@@ -10,61 +10,48 @@ ASAP7 with the approved cell list, at 900 MHz, with eight SRAM macros.
 
 ![Layout of dace_csg](runs/layout.png)
 
-The picture is the routed layout of run R06E, drawn from its DEF: standard
+The picture is the routed layout of run R08, drawn from its DEF: standard
 cells colored by top-level unit, the eight macros outlined and named, and the
 pins marked on the die edge by group. The four tag macros and the PLRU
 register file sit in the middle of the south half, the prediction queue
 copies west of them and the log macro in the south-west corner.
 
-**Status: SIGNOFF PASS on run R06E, a repaired copy of run R06; not yet from one `make signoff` of a single commit. Release 1.0 is not cut.**
+**Status: signed off. `make signoff` of commit 0f11a11 from a clean checkout
+(run R08) gave SIGNOFF PASS, and release 1.0 is commit 0f11a11.**
 
-R06 is `make signoff` of commit 11b1477 from a clean checkout, with the
-routed repair off. It missed setup by 5.8 ps, hold by 4.0 ps and slew on 13
-pins, all within limits at global route. R06E is its routed database after
-the routed repair stage of commit d8f4da4, the final stage, and a whole
-`signoff run` with an empty pending list: SIGNOFF PASS with 28 checks passed,
-and again with `--release`. `runs/signoff.csv` holds its figures from a run
-with `--record`. `runs/r06_closure.rst` gives both runs.
-
-Commit 0f11a11 builds the same in one command: it repairs at global route
-with the margins that R06 lost to extraction and runs the routed repair by
-default. Its `make signoff` from a clean checkout (run R08) was
-still running when these figures were written: it reached the routed repair
-with setup +12.9 ps, hold -1.7 ps and 2 slew misses on the routed design, and
-it has no verdict.
+Run R08 built every stage in one command with 6 threads in 3 h 18 min,
+including the routed repair, which added 9 cells, and ended with
+`SIGNOFF PASS dace_csg: 28 passed` and exit status 0. The own checks and the
+views in the same run passed. `signoff run --release` was not repeated on
+R08's database; it passed on R06E, the earlier repaired copy of R06 (see
+`runs/r06_closure.rst`), and `make release` runs it. `runs/signoff.csv` holds
+R06E's figures from a run with `--record`, and R08's record check passed
+against them. `runs/r08_closure.rst` gives the run.
 
 ## Targets and results
 
-The figures come from run R06E: the routed design of run R06 (commit 11b1477,
-`make signoff` from a clean checkout with the routed repair off), repaired by
-the routed repair stage of commit d8f4da4, then the final stage and a whole
-`signoff run` with an empty pending list (SIGNOFF PASS, 28 checks passed).
-
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack at least 0 | +5.1 ps (`func`), +4.7 ps (`shift`) | R06E, sign-off |
-| hold at SS and FF, 8 ps uncertainty | at least 0 | +0.2 ps at FF | R06E, sign-off |
-| model throughput | at least 450 M accesses/s | 450 | bench `workload`, R06E sign-off |
-| west input register to east output register | at most 5 cycles | 5 | bench `workload`; `west_east` on the R06E final netlist |
-| size | about 50,000 placed instances (corrected plan: about 60,000) | 58,429 placed cells at 6 engines, the smallest count allowed; 55,439 synthesized | R06E, sign-off |
-| clock skew and latency | ports within 5% or 30 ps of the mean | port skew 23 ps at SS; mean register latency 344 ps, macros 50 ps ahead | R06E, sign-off; R06, `clock_groups.tcl` |
-| clock slew | at most 60 ps at TT | worst 24 ps | R06E, sign-off |
-| slew | at most 320 ps at SS | no pin over | R06E, sign-off |
-| outline | 1.6:1 at 54% starting utilization, die at most 29,276 um2 | core 210.816 x 131.760 um, die 29,276 um2, 58.4% after routing | R06E, sign-off |
-| routing | signals M1 to M7, supply M8 and M9 | as set, 0 router violations, DRC and LVS pass | R06E, sign-off |
-| approved cells | nothing outside the set | 0 refused cells | R06E, `check_cells.py` |
-| SLVT share | at most 28% | 3.3% (1,910 of 58,429) | R06E, `check_cells.py` |
-| gate simulation | every run on both netlists | 12 of 12 runs on each | R06E, sign-off |
-| power | measured from the workload window | 56.4 mW (macro power estimated) | R06E, sign-off |
-| static IR drop | at most 3% per rail | VDD 2.75%, VSS 1.93% | R06E, sign-off |
-| scan shift at 100 MHz | every chain shifts | 9 chains, 8,909 flops (8 of 1,094 on `clk_core`, 157 on `clk_ring`) | R06E final netlist, `scan_shift` |
-| no unknown control output after reset | four-state simulation | pass on the RTL and the final netlist | R06E final netlist, `reset_xcheck` |
-| hand-off views | LEF, SS and FF models, netlists, SPEF, standalone SDC, pin table, cell list | every view written and checked; pin table equal to `doc/pin_table.txt` | R06E, `make views-only` |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | R06E, sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 95% (survivor 100 listed below) | R06E, sign-off |
-
-The own checks and the views were run on R06E's final database in its
-checkout, after its sign-off.
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack at least 0 | +8.4 ps | R08, sign-off |
+| hold at SS and FF, 8 ps uncertainty | at least 0 | +2.3 ps at FF | R08, sign-off |
+| model throughput | at least 450 M accesses/s | 450 | bench `workload`, R08 sign-off |
+| west input register to east output register | at most 5 cycles | 5 | bench `workload`; `west_east` on the R08 final netlist |
+| size | about 50,000 placed instances (corrected plan: about 60,000) | 58,637 placed cells at 6 engines, the smallest count allowed; 55,439 synthesized | R08, sign-off |
+| clock skew and latency | ports within 5% or 30 ps of the mean | port skew 23 ps at SS; mean register latency 342 ps | R08, sign-off |
+| clock slew | at most 60 ps at TT | worst 25 ps | R08, sign-off |
+| slew | at most 320 ps at SS | no pin over | R08, sign-off |
+| outline | 1.6:1 at 54% starting utilization, die at most 29,276 um2 | core 210.816 x 131.760 um, die 29,276 um2, 58.5% after routing | R08, sign-off |
+| routing | signals M1 to M7, supply M8 and M9 | as set, 0 router violations, DRC and LVS pass | R08, sign-off |
+| approved cells | nothing outside the set | 0 refused cells | R08, `check_cells.py` |
+| SLVT share | at most 28% | 3.3% (1,923 of 58,637) | R08, `check_cells.py` |
+| gate simulation | every run on both netlists | 12 of 12 runs on each | R08, sign-off |
+| power | measured from the workload window | 56.4 mW (macro power estimated) | R08, sign-off |
+| static IR drop | at most 3% per rail | VDD 2.75%, VSS 1.93% | R08, sign-off |
+| scan shift at 100 MHz | every chain shifts | 9 chains, 8,909 flops (8 of 1,094 on `clk_core`, 157 on `clk_ring`) | R08 final netlist, `scan_shift` |
+| no unknown control output after reset | four-state simulation | pass on the RTL and the final netlist | R08 final netlist, `reset_xcheck` |
+| hand-off views | LEF, SS and FF models, netlists, SPEF, standalone SDC, pin table, cell list | every view written and checked; pin table equal to `doc/pin_table.txt` | R08, `make views` |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | R08, sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 95% (survivor 100 listed below) | R08, sign-off |
 
 ## What you need
 
@@ -149,10 +136,8 @@ does not measure, and each is shown failing once on a bad input.
 
 ## Open items
 
-- One `make signoff` of a single commit has not yet given SIGNOFF PASS, so
-  release 1.0 is not cut. Run R08 (commit 0f11a11) is the candidate, and
-  `make release` then runs the release bars on its database.
-
+- `signoff run --release` ran on R06E, not on R08's database, and
+  `runs/signoff.csv` holds R06E's figures rather than R08's.
 - Scan shift is the largest class of hold buffers (1,017 of 1,585 at the
   clock tree stage). Its cause is the skew between the A4 and A3 word
   registers, which the clock tree leaves at about 60 ps.
