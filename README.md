@@ -139,8 +139,8 @@ does not measure, and each is shown failing once on a bad input.
 - `signoff run --release` ran on R06E, not on R08's database, and
   `runs/signoff.csv` holds R06E's figures rather than R08's.
 - Scan shift is the largest class of hold buffers (1,017 of 1,585 at the
-  clock tree stage). Its cause is the skew between the A4 and A3 word
-  registers, which the clock tree leaves at about 60 ps.
+  clock tree stage). The hold reports read show the A4 and A3 word
+  registers clocked up to about 60 ps apart; the tree was not changed for it.
 - Mutant survivor 100 (bit 25 of the hit counter) can only show after 2^25
   hits, at least 37 ms of simulated time, far beyond the bench's 40-second
   budget.
