@@ -380,8 +380,16 @@ Scan
 ~~~~
 
 The design is fully scanned. Scan is inserted by the project's own script
-after placement, which stitches each chain in placement order and balances
-the chain lengths within a domain.
+after placement, which cuts the core flops into eight strips of equal count
+from west to east and stitches each strip in placement order. Once the clock
+tree is built, the tree step orders each chain again by clock leaf: the
+latest leaf comes first, the next leaf is the nearest of those within 5 ps
+of the latest left, and the flops of a leaf follow nearest first. A shift
+path then never runs from an early clock into a later one, which would need
+a hold buffer. The first and last flop of each chain keep their places, so
+the scan ports and the chain ends stay as stitched. On the placement of
+release 1.0 this took the hold buffers of the clock tree stage from 1,585 to
+597, and those on scan inputs from 1,017 to 60.
 
 ========= ============ ==================================================
 Chain     Clock        Scan ports
@@ -646,21 +654,22 @@ come twice as often as they did up to run R05. The VDD drop fell from 3.09%
 in R05 to 2.75% in R06 with that change alone. The straps keep off the pin
 edges of the macros, so the M4 pins stay reachable.
 
-Static IR drop stays within 3% of the supply on each rail, 3% of 0.63 V =
-18.9 mV for VDD and the same for VSS. The macros are counted at the power given
-for IR analysis.
+Static IR drop stays within 3% of the supply on each rail. Sign-off computes
+it at the typical corner with the workload's power, so the limit is 3% of
+0.7 V = 21 mV for VDD and the same for VSS. The macros are counted at their
+Liberty power and, on top of it, at the power given for IR analysis.
 
 ===================== ===== ========== ================= ==========
-Macro                 Count mW each    mA each at 0.63 V Total (mW)
+Macro                 Count mW each    mA each at 0.7 V  Total (mW)
 ===================== ===== ========== ================= ==========
-fakeram_256x128       4     2.0        3.17              8.0
-fakeram_256x64        3     1.2        1.90              3.6
-fakeregfile_64x64     1     0.9        1.43              0.9
+fakeram_256x128       4     2.0        2.86              8.0
+fakeram_256x64        3     1.2        1.71              3.6
+fakeregfile_64x64     1     0.9        1.29              0.9
 Total                 8                                  12.5
 ===================== ===== ========== ================= ==========
 
-The macros draw 19.8 mA in all. The tag field (four tag macros and ``plru``,
-8.9 mW) draws 14.1 mA from about 110 x 84 um, which makes it the densest load
+The macros draw 17.9 mA in all. The tag field (four tag macros and ``plru``,
+8.9 mW) draws 12.7 mA from about 110 x 84 um, which makes it the densest load
 and the place to check first. The logic's share comes from the power of the
 sustained workload on the final netlist. It is recorded with the first IR run.
 
@@ -674,6 +683,33 @@ field, the 128-bit record among them, runs on M5 to M7. Clock nets are routed
 on M4 to M7.
 
 
+Timing margins
+--------------
+
+Each repair works to more than sign-off asks, by what the next stage was
+measured to take back. Sign-off's own hold uncertainty of 8 ps is in the
+constraints, and the margins below come on top of it.
+
+================ ======= ============================== ========= ===========================================
+Stage            Setup   Hold                           Slew      Source of the size
+================ ======= ============================== ========= ===========================================
+Clock tree       5 ps    2 ps                           none      the tree stage's own estimate, with global
+                                                                  route to follow
+Global route     15 ps   4 ps, 14 ps at macro inputs    15%       R06: extraction took 13.4 ps of setup on
+                                                                  the worst path, 3 ps of hold, and 13 pins
+                                                                  rose past 320 ps. R05: hold at the macro
+                                                                  inputs fell 7.6 ps, against at most 2 ps at
+                                                                  the registers
+Routed repair    0 ps    2 ps                           none      extracted parasitics, the kind sign-off uses
+================ ======= ============================== ========= ===========================================
+
+The 4 ps hold margin at global route covers R06's loss of 3 ps with 1 ps to
+spare, and the 10 ps added at the macro inputs covers R05's extra loss of
+5.6 ps there. The routed repair is followed by a route of the whole block
+(see the review's finding H1). In R08 that route left setup at +8.4 ps
+against +12.9 ps before the repair, so the repair's own result is not what
+sign-off reads until the route is incremental.
+
 RTL freeze
 ----------
 
@@ -682,7 +718,13 @@ RTL change needs a reason from a report, a review or a failing test, and the
 outline above stays as it is. The changes made before the freeze and the
 reports that called for them are in the commit history and the run records.
 
-Two changes were made after the freeze, both in commit 011286a.
+Two changes were made after the freeze in commit 011286a, and clock gates
+were added for release 1.1. The reason for the gates is the power report of
+release 1.0 (run R08, ``runs/r08_power.rst``): 21.8 of the macros' 23.1 mW of
+Liberty power is drawn on their clock pins in every cycle, enabled or not
+(the log macro is never enabled in the workload window and still draws
+2.4 mW), and 2,022 registers load on a condition through a gate in front of
+each flop.
 
 =================================== ===================================================== ==========================
 Change                              Reason                                                Checked by
@@ -696,4 +738,19 @@ A target change rewinds the set     A failing test: an ``ENG_TARGET`` write to a
 sequence of a running engine to     running in sequential order skipped three sets, the   on the frozen RTL
 the oldest request not sent         requests that the flush dropped, against the rule
                                     that the sequence counts up by one each request.
+Each memory wrapper clocks its      The R08 power report: each macro's Liberty puts about bench (16 runs), coverage,
+macro through an ICG enabled by     2.4 mW on its clock pin in every cycle, and the       mutants, ``reset_xcheck``,
+the macro's own enable (read or     macros are enabled in 0 to 81% of the cycles of the   ``west_east``; equivalence
+write for the two-port file). SE    workload window. The macro's enable pins stay as      and gate simulation wait
+is tied low, since no macro is in   they were, so it sees the same accesses.              for a sign-off run
+a scan chain.
+Registers that load together sit    The R08 power report: 2,022 registers load through a  as above
+behind one ``clock_gate``: 52       gate in front of the flop, and the register clock
+gates over 2,275 flops in           pins draw 8.4 mW. Synthesis fell from 55,439 to
+``csr_bank``, ``req_arbiter``,      52,989 cells and from 7,048.6 to 6,796.8 um2.
+``shadow_model``, ``req_port``,
+``pred_queue`` and
+``mismatch_log``. A gate opens in
+every cycle in which one of its
+registers loaded before.
 =================================== ===================================================== ==========================

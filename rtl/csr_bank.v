@@ -89,12 +89,21 @@ module csr_bank #(
       command_valid <= access_valid;
   end
 
-  always @(posedge clk) begin
-    if (access_valid) begin
-      command_write <= access_write;
-      command_address <= access_address;
-      command_data <= access_data;
-    end
+  // Clock the command only on an access
+  wire command_clk;
+
+  clock_gate command_clock_gate (
+    .clk       (clk),
+    .enable    (access_valid),
+    .rst       (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always @(posedge command_clk) begin
+    command_write <= access_write;
+    command_address <= access_address;
+    command_data <= access_data;
   end
 
   // Decode the address
@@ -199,30 +208,55 @@ module csr_bank #(
     if (rst) begin
       slice <= 4'd0;
       window <= 3'd0;
-      age <= 16'd0;
-    end else begin
-      if (write_accept & select_model) begin
-        slice <= decode_data[3:0];
-        window <= decode_data[6:4];
-      end
-      if (write_accept & select_age)
-        age <= decode_data[15:0];
+    end else if (write_accept & select_model) begin
+      slice <= decode_data[3:0];
+      window <= decode_data[6:4];
     end
   end
 
+  // Clock the age limit only when it is written
+  wire age_clk;
+
+  clock_gate age_clock_gate (
+    .clk       (clk),
+    .enable    (write_accept & select_age),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .gated_clk (age_clk)
+  );
+
+  always @(posedge age_clk) begin
+    if (rst)
+      age <= 16'd0;
+    else
+      age <= decode_data[15:0];
+  end
+
   // Reset mask s to the single bit 11 + s so that the hash is solvable
+  localparam [159:0] MASK_RESET = {40'd1 << 14, 40'd1 << 13, 40'd1 << 12, 40'd1 << 11};
+
+  // Clock each mask word only when it is written
   genvar s;
   generate
-    for (s = 0; s < 4; s = s + 1) begin : mask_register
-      always @(posedge clk) begin
-        if (rst) begin
-          masks[s*40 +: 40] <= 40'd1 << (11 + s);
-        end else begin
-          if (write_accept & select_mask[2*s])
-            masks[s*40 +: 32] <= decode_data;
-          if (write_accept & select_mask[2*s+1])
-            masks[s*40+32 +: 8] <= decode_data[7:0];
-        end
+    for (s = 0; s < 8; s = s + 1) begin : mask_register
+      localparam LOW = (s / 2) * 40 + (s % 2) * 32;
+      localparam WIDTH = (s % 2) ? 8 : 32;
+
+      wire mask_clk;
+
+      clock_gate mask_clock_gate (
+        .clk       (clk),
+        .enable    (write_accept & select_mask[s]),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .gated_clk (mask_clk)
+      );
+
+      always @(posedge mask_clk) begin
+        if (rst)
+          masks[LOW +: WIDTH] <= MASK_RESET[LOW +: WIDTH];
+        else
+          masks[LOW +: WIDTH] <= decode_data[WIDTH-1:0];
       end
     end
   endgenerate
@@ -247,10 +281,20 @@ module csr_bank #(
   end
 
   // Reset the ID to clear, because the arbiter decodes it in every cycle
-  always @(posedge clk) begin
+  wire id_clear_clk;
+
+  clock_gate id_clear_clock_gate (
+    .clk       (clk),
+    .enable    (write_accept & select_id_clear),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .gated_clk (id_clear_clk)
+  );
+
+  always @(posedge id_clear_clk) begin
     if (rst)
       id_to_clear <= 8'd0;
-    else if (write_accept & select_id_clear)
+    else
       id_to_clear <= decode_data[7:0];
   end
 
@@ -287,26 +331,57 @@ module csr_bank #(
 
       wire engine_write = write_accept & select_engine[e];
 
-      // Keep run, count and issued from the grants
+      // Keep run from the grants
       always @(posedge clk) begin
         if (rst) begin
           run <= 1'b0;
-          count <= 32'd0;
-          issued <= 32'd0;
           seed_load <= 1'b0;
         end else begin
-          if (grant[e])
-            issued <= issued + 32'd1;
           if (engine_write & select_offset[OFFSET_CTRL])
             run <= decode_data[0];
           else if (grant[e] & (count == 32'd1))
             run <= 1'b0;
-          if (engine_write & select_offset[OFFSET_COUNT])
-            count <= decode_data;
-          else if (grant[e] & (count != 32'd0))
-            count <= count - 32'd1;
           seed_load <= engine_write & select_offset[OFFSET_SEED];
         end
+      end
+
+      // Count the grants
+      wire issued_clk;
+
+      clock_gate issued_clock_gate (
+        .clk       (clk),
+        .enable    (grant[e]),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .gated_clk (issued_clk)
+      );
+
+      always @(posedge issued_clk) begin
+        if (rst)
+          issued <= 32'd0;
+        else
+          issued <= issued + 32'd1;
+      end
+
+      // Load the count, or count it down on a grant
+      wire count_write = engine_write & select_offset[OFFSET_COUNT];
+      wire count_clk;
+
+      clock_gate count_clock_gate (
+        .clk       (clk),
+        .enable    (count_write | (grant[e] & (count != 32'd0))),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .gated_clk (count_clk)
+      );
+
+      always @(posedge count_clk) begin
+        if (rst)
+          count <= 32'd0;
+        else if (count_write)
+          count <= decode_data;
+        else
+          count <= count - 32'd1;
       end
 
       // Clock the configuration only when this engine is written
@@ -472,11 +547,22 @@ module csr_bank #(
       reply_pulse <= reply_now | log_reply;
   end
 
-  always @(posedge clk) begin
+  // Clock the reply word only when a reply is formed
+  wire reply_clk;
+
+  clock_gate reply_clock_gate (
+    .clk       (clk),
+    .enable    (log_reply | reply_now),
+    .rst       (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (reply_clk)
+  );
+
+  always @(posedge reply_clk) begin
     if (log_reply) begin
       status <= STATUS_DONE;
       reply_word <= log_high_selected ? log_read_data[63:32] : log_read_data[31:0];
-    end else if (reply_now) begin
+    end else begin
       if (!decode_exists)
         status <= STATUS_NO_REGISTER;
       else if (refused)

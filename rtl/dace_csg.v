@@ -145,6 +145,7 @@ module dace_csg #(
   ) req_arbiter (
     .clk           (clk_core),
     .rst           (rst_core),
+    .scan_en       (scan_en),
     .issue_enable  (issue_enable),
     .request_valid (request_valid),
     .request_line  (request_line),
@@ -210,6 +211,7 @@ module dace_csg #(
   pred_queue pred_queue (
     .clk         (clk_core),
     .rst         (rst_core),
+    .scan_en     (scan_en),
     .write_valid (prediction_valid),
     .write_id    (prediction_id),
     .write_entry (prediction_entry),
@@ -225,6 +227,7 @@ module dace_csg #(
   req_port req_port (
     .clk           (clk_core),
     .rst           (rst_core),
+    .scan_en       (scan_en),
     .push_valid    (push_valid),
     .push_data     (push_data),
     .req_valid     (port_valid),
@@ -316,6 +319,7 @@ module dace_csg #(
   mismatch_log mismatch_log (
     .clk           (clk_core),
     .rst           (rst_core),
+    .scan_en       (scan_en),
     .clear         (clear_log),
     .entry_valid   (mismatch),
     .entry_data    (log_entry),

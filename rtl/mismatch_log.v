@@ -3,6 +3,7 @@
 module mismatch_log (
   input         clk,
   input         rst,
+  input         scan_en,
   input         clear,
   input         entry_valid,
   input  [63:0] entry_data,
@@ -42,17 +43,30 @@ module mismatch_log (
   // Let a log read wait while an entry is written
   wire read_issue = read_pending & ~macro_write;
 
-  // Count entries and lost entries
+  // Count entries
   always @(posedge clk) begin
-    if (rst | clear) begin
+    if (rst | clear)
       entries <= 9'd0;
+    else if (write_request & ~log_full)
+      entries <= entries + 9'd1;
+  end
+
+  // Count lost entries, clocked only on a loss or a clear
+  wire lost_clk;
+
+  clock_gate lost_clock_gate (
+    .clk       (clk),
+    .enable    (write_request & log_full),
+    .rst       (rst | clear),
+    .scan_en   (scan_en),
+    .gated_clk (lost_clk)
+  );
+
+  always @(posedge lost_clk) begin
+    if (rst | clear)
       lost <= 32'd0;
-    end else if (write_request) begin
-      if (log_full)
-        lost <= lost + 32'd1;
-      else
-        entries <= entries + 9'd1;
-    end
+    else
+      lost <= lost + 32'd1;
   end
 
   // Track a log read
@@ -92,9 +106,18 @@ module mismatch_log (
   );
 
   // Capture the read word from the macro
-  always @(posedge clk) begin
-    if (read_issued)
-      captured_data <= read_word;
+  wire capture_clk;
+
+  clock_gate capture_clock_gate (
+    .clk       (clk),
+    .enable    (read_issued),
+    .rst       (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always @(posedge capture_clk) begin
+    captured_data <= read_word;
   end
 
   assign read_done = read_captured;

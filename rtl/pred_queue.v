@@ -3,6 +3,7 @@
 module pred_queue (
   input         clk,
   input         rst,
+  input         scan_en,
   input         write_valid,
   input  [7:0]  write_id,
   input  [63:0] write_entry,
@@ -23,11 +24,19 @@ module pred_queue (
       copy_valid <= write_valid;
   end
 
-  always @(posedge clk) begin
-    if (write_valid) begin
-      copy_id <= write_id;
-      copy_entry <= write_entry;
-    end
+  wire copy_clk;
+
+  clock_gate copy_clock_gate (
+    .clk       (clk),
+    .enable    (write_valid),
+    .rst       (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (copy_clk)
+  );
+
+  always @(posedge copy_clk) begin
+    copy_id <= write_id;
+    copy_entry <= write_entry;
   end
 
   // Read the copy that is not being written in this cycle.

@@ -5,6 +5,7 @@ module req_arbiter #(
 ) (
   input                        clk,
   input                        rst,
+  input                        scan_en,
   input                        issue_enable,
   input  [NUM_ENGINES-1:0]     request_valid,
   input  [NUM_ENGINES*40-1:0]  request_line,
@@ -141,13 +142,22 @@ module req_arbiter #(
       model_valid <= captured;
   end
 
-  always @(posedge clk) begin
-    if (captured) begin
-      model_line <= selected_line;
-      model_store <= selected_store;
-      model_engine <= selected_engine;
-      model_id <= granted_id;
-    end
+  // Clock the model request only on a capture
+  wire model_clk;
+
+  clock_gate model_clock_gate (
+    .clk       (clk),
+    .enable    (captured),
+    .rst       (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (model_clk)
+  );
+
+  always @(posedge model_clk) begin
+    model_line <= selected_line;
+    model_store <= selected_store;
+    model_engine <= selected_engine;
+    model_id <= granted_id;
   end
 
   assign access_valid = model_valid;
@@ -164,12 +174,7 @@ module req_arbiter #(
   wire [255:0] cleared_onehot = {255'd0, clear_valid} << clear_id;
 
   // A grant wins over a clear of the same ID, so a live ID is never freed
-  always @(posedge clk) begin
-    if (rst)
-      busy <= 256'd0;
-    else
-      busy <= (busy & ~retired_onehot & ~cleared_onehot) | taken_onehot;
-  end
+  wire [255:0] busy_next = (busy & ~retired_onehot & ~cleared_onehot) | taken_onehot;
 
   assign id_busy = busy;
 
@@ -252,15 +257,24 @@ module req_arbiter #(
   reg [3:0]  search_local_first;
   reg        search_pointer_free;
 
-  always @(posedge clk) begin
-    if (decide) begin
-      search_later_any <= group_any & groups_after;
-      search_any <= group_any;
-      search_first <= group_first;
-      search_local_any <= |pointer_group_after;
-      search_local_first <= first_one(pointer_group_after);
-      search_pointer_free <= free[next_id];
-    end
+  // Clock the search results only in even cycles
+  wire search_clk;
+
+  clock_gate search_clock_gate (
+    .clk       (clk),
+    .enable    (decide),
+    .rst       (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (search_clk)
+  );
+
+  always @(posedge search_clk) begin
+    search_later_any <= group_any & groups_after;
+    search_any <= group_any;
+    search_first <= group_first;
+    search_local_any <= |pointer_group_after;
+    search_local_first <= first_one(pointer_group_after);
+    search_pointer_free <= free[next_id];
   end
 
   // Search stage 2 in odd cycles: keep an untaken ID, else take the first free one after it
@@ -318,15 +332,42 @@ module req_arbiter #(
   wire [255:0] logged_onehot = {255'd0, report_valid && timeout_ready} << report_id;
   wire [255:0] aging = busy & {256{tick}};
 
-  always @(posedge clk) begin
-    if (rst) begin
-      age_low <= 256'd0;
-      age_high <= 256'd0;
-    end else begin
-      age_low <= ~taken_onehot & ((aging & ~(age_low ^ age_high)) | (~aging & age_low) | (logged_onehot & age_high));
-      age_high <= ~taken_onehot & (age_high | (aging & age_low));
+  wire [255:0] age_low_next = ~taken_onehot & ((aging & ~(age_low ^ age_high)) | (~aging & age_low) | (logged_onehot & age_high));
+  wire [255:0] age_high_next = ~taken_onehot & (age_high | (aging & age_low));
+
+  // Decode the group of 16 IDs that each event touches
+  wire [15:0] taken_group = {15'd0, captured} << granted_id[7:4];
+  wire [15:0] retired_group = {15'd0, retire_valid} << retire_id[7:4];
+  wire [15:0] cleared_group = {15'd0, clear_valid} << clear_id[7:4];
+  wire [15:0] logged_group = {15'd0, report_valid && timeout_ready} << report_id[7:4];
+
+  // Clock the busy and age bits of a group only on an event in it or an age tick.
+  // Every other cycle leaves the group's bits as they are.
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : gen_id_state
+      wire state_clk;
+
+      clock_gate state_clock_gate (
+        .clk       (clk),
+        .enable    (tick | taken_group[g] | retired_group[g] | cleared_group[g] | logged_group[g]),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .gated_clk (state_clk)
+      );
+
+      always @(posedge state_clk) begin
+        if (rst) begin
+          busy[g*16 +: 16] <= 16'd0;
+          age_low[g*16 +: 16] <= 16'd0;
+          age_high[g*16 +: 16] <= 16'd0;
+        end else begin
+          busy[g*16 +: 16] <= busy_next[g*16 +: 16];
+          age_low[g*16 +: 16] <= age_low_next[g*16 +: 16];
+          age_high[g*16 +: 16] <= age_high_next[g*16 +: 16];
+        end
+      end
     end
-  end
+  endgenerate
 
   // Scan one ID per cycle, registering the lookup, and stall while a found ID waits
   reg  [7:0]   scan;

@@ -3,6 +3,7 @@
 module req_port (
   input         clk,
   input         rst,
+  input         scan_en,
   input         push_valid,
   input  [63:0] push_data,
   output        req_valid,
@@ -48,21 +49,65 @@ module req_port (
       output_valid <= buffer_pop || push_to_output;
   end
 
-  always @(posedge clk) begin
+  // Clock the output data only when it loads
+  wire output_clk;
+
+  clock_gate output_clock_gate (
+    .clk       (clk),
+    .enable    (buffer_pop | push_to_output),
+    .rst       (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always @(posedge output_clk) begin
     if (buffer_pop)
       output_data <= oldest;
-    else if (push_to_output)
+    else
       output_data <= push_data;
   end
 
   // Store a push that cannot go to the output
-  always @(posedge clk) begin
-    if (push_to_buffer && write_slot == 2'd0)
-      entry0 <= push_data;
-    if (push_to_buffer && write_slot == 2'd1)
-      entry1 <= push_data;
-    if (push_to_buffer && write_slot == 2'd2)
-      entry2 <= push_data;
+  wire entry0_clk;
+
+  clock_gate entry0_clock_gate (
+    .clk       (clk),
+    .enable    (push_to_buffer && write_slot == 2'd0),
+    .rst       (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (entry0_clk)
+  );
+
+  wire entry1_clk;
+
+  clock_gate entry1_clock_gate (
+    .clk       (clk),
+    .enable    (push_to_buffer && write_slot == 2'd1),
+    .rst       (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (entry1_clk)
+  );
+
+  wire entry2_clk;
+
+  clock_gate entry2_clock_gate (
+    .clk       (clk),
+    .enable    (push_to_buffer && write_slot == 2'd2),
+    .rst       (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (entry2_clk)
+  );
+
+  always @(posedge entry0_clk) begin
+    entry0 <= push_data;
+  end
+
+  always @(posedge entry1_clk) begin
+    entry1 <= push_data;
+  end
+
+  always @(posedge entry2_clk) begin
+    entry2 <= push_data;
   end
 
   // Count and wrap the slot pointers at three

@@ -87,14 +87,23 @@ module shadow_model (
       a2_valid <= access_valid;
   end
 
-  always @(posedge clk) begin
-    if (access_valid) begin
-      a2_tracked <= access_tracked;
-      a2_line <= access_line;
-      a2_store <= access_store;
-      a2_engine <= access_engine;
-      a2_id <= access_id;
-    end
+  // Clock the A2 request only on an access
+  wire a2_request_clock;
+
+  clock_gate a2_request_gate (
+    .clk       (clk),
+    .enable    (access_valid),
+    .rst       (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (a2_request_clock)
+  );
+
+  always @(posedge a2_request_clock) begin
+    a2_tracked <= access_tracked;
+    a2_line <= access_line;
+    a2_store <= access_store;
+    a2_engine <= access_engine;
+    a2_id <= access_id;
   end
 
   // A2: one copy of the same-set flag for each tag macro's quarter of the word,
@@ -297,22 +306,31 @@ module shadow_model (
       a3_valid <= a2_valid;
   end
 
-  always @(posedge clk) begin
-    if (a2_valid) begin
-      a3_tracked <= a2_tracked;
-      a3_line <= a2_line;
-      a3_store <= a2_store;
-      a3_engine <= a2_engine;
-      a3_id <= a2_id;
-      a3_hit <= a2_hit;
-      a3_plru <= merged_plru;
-      a3_crc <= a2_crc;
-      a3_all_valid <= &merged_valid;
-      a3_invalid_onehot <= invalid_onehot;
-      a3_invalid_way <= invalid_way;
-      a3_victim_onehot <= 16'd1 << victim_way;
-      a3_victim_way <= victim_way;
-    end
+  // Clock the A3 request only when A2 holds an access
+  wire a3_request_clock;
+
+  clock_gate a3_request_gate (
+    .clk       (clk),
+    .enable    (a2_valid),
+    .rst       (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (a3_request_clock)
+  );
+
+  always @(posedge a3_request_clock) begin
+    a3_tracked <= a2_tracked;
+    a3_line <= a2_line;
+    a3_store <= a2_store;
+    a3_engine <= a2_engine;
+    a3_id <= a2_id;
+    a3_hit <= a2_hit;
+    a3_plru <= merged_plru;
+    a3_crc <= a2_crc;
+    a3_all_valid <= &merged_valid;
+    a3_invalid_onehot <= invalid_onehot;
+    a3_invalid_way <= invalid_way;
+    a3_victim_onehot <= 16'd1 << victim_way;
+    a3_victim_way <= victim_way;
   end
 
   // Register the merged ways only for a tracked access
@@ -407,15 +425,24 @@ module shadow_model (
     end
   end
 
-  always @(posedge clk) begin
-    if (a3_valid) begin
-      a4_line <= a3_line;
-      a4_store <= a3_store;
-      a4_engine <= a3_engine;
-      a4_id <= a3_id;
-      a4_set <= a3_line[7:0];
-      a4_plru <= next_plru;
-    end
+  // Clock the A4 request only when A3 holds an access
+  wire a4_request_clock;
+
+  clock_gate a4_request_gate (
+    .clk       (clk),
+    .enable    (a3_valid),
+    .rst       (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (a4_request_clock)
+  );
+
+  always @(posedge a4_request_clock) begin
+    a4_line <= a3_line;
+    a4_store <= a3_store;
+    a4_engine <= a3_engine;
+    a4_id <= a3_id;
+    a4_set <= a3_line[7:0];
+    a4_plru <= next_plru;
   end
 
   // Register the new ways only for a tracked access
