@@ -21,6 +21,26 @@ foreach entry $macro_clock_pins {
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock ports"
 
+# Take the memory clock gates off the clock ports as well, since each one is timed like the macro pin it drives
+set memory_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$gated_net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend memory_gates $inst
+            [$inst findITerm CLK] disconnect
+            break
+        }
+    }
+}
+puts "cts: [llength $memory_gates] memory clock gates taken off the clock ports"
+
 # Give every clock gate the strongest approved drive, since each one drives the root of a wide subtree
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
@@ -156,6 +176,20 @@ foreach entry $macro_clock_pins {
     puts [format "cts: %s/%s on its own buffer from %s at %.1f ps, target %.1f ps" [$macro getName] \
         [[$iterm getMTerm] getName] [$best_net getName] [expr {1e12 * $best_latency}] [expr {1e12 * $target}]]
 }
+
+# Feed each memory clock gate from the tap that clocks its macro 80 ps ahead of the registers, less the gate's own delay
+set gate_delay 25e-12
+foreach inst $memory_gates {
+    lassign [$inst getLocation] gate_x gate_y
+    set target [expr {$register_mean - $macro_early - $gate_delay}]
+    lassign [closest_tap $taps $gate_x $gate_y 80000 $target] best_net best_latency
+    if {$best_net eq "NULL"} {
+        error "cts: no ungated tap within 80 um of [$inst getName]"
+    }
+    [$inst findITerm CLK] connect $best_net
+    puts [format "cts: memory gate %s from %s at %.1f ps, target %.1f ps" [$inst getName] [$best_net getName] \
+        [expr {1e12 * $best_latency}] [expr {1e12 * $target}]]
+}
 global_connect
 
 # Find the registers that a clock gate's output reaches through buffers
@@ -184,7 +218,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set clock_pin [$inst findITerm CLK]
-    if {![ungated_from_port [$clock_pin getNet] clk_core]} {
+    if {$inst in $memory_gates || ![ungated_from_port [$clock_pin getNet] clk_core]} {
         continue
     }
     set gate_latency [slow_latency [$timer_cell([$inst getName]) find_pin CLK]]
@@ -205,6 +239,141 @@ foreach inst [$block getInsts] {
     puts [format "cts: %s moved from %.1f to %.1f ps on %s, subtree %.1f ps, %d registers" [$inst getName] \
         [expr {1e12 * $gate_latency}] [expr {1e12 * $best_latency}] [$best_net getName] [expr {1e12 * $insertion}] [llength $registers]]
 }
+
+# Measure every register's fast-corner latency on the tree as built, gates moved
+estimate_parasitics -placement
+set fast_latency [dict create]
+foreach clock {clk_core clk_ring} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+        dict set fast_latency [[sta::sta_to_db_inst [$pin instance]] getName] [dict get $corners fast]
+    }
+}
+
+# Find the flop or port that drives a net through buffers
+proc chain_source {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return port
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return NULL
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+# Read the chains back from the scan inputs
+set successor [dict create]
+set heads {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set source [chain_source [[$inst findITerm SI] getNet]]
+    if {$source eq "port"} {
+        lappend heads $inst
+    } elseif {$source ne "NULL"} {
+        dict set successor [$source getName] $inst
+    } else {
+        error "cts: scan input of [$inst getName] comes from no flop or port"
+    }
+}
+if {[llength $heads] != $scan_chains} {
+    error "cts: found [llength $heads] chain heads, the plan has $scan_chains"
+}
+
+# Give the distance between two instances in database units
+proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# Order each chain again by clock leaf, latest leaf first, so that a shift path never runs from an early clock
+# into a later one. The next leaf is the nearest of those within 5 ps of the latest left, and each leaf's flops
+# follow nearest first. The first and last flops stay, so the scan ports and the chain end keep their flops.
+set leaf_tolerance 5e-12
+set relinked 0
+foreach head $heads {
+    set chain [list $head]
+    while {[dict exists $successor [[lindex $chain end] getName]]} {
+        lappend chain [dict get $successor [[lindex $chain end] getName]]
+    }
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    array unset leaf_flops
+    array unset leaf_latency
+    foreach inst [lrange $chain 1 end-1] {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        lappend leaf_flops($leaf) $inst
+        lappend leaf_latency($leaf) [dict get $fast_latency [$inst getName]]
+    }
+    set leaves {}
+    foreach leaf [array names leaf_flops] {
+        lappend leaves [list $leaf [expr {[tcl::mathop::+ {*}$leaf_latency($leaf)] / [llength $leaf_latency($leaf)]}]]
+    }
+    set order [list $first]
+    while {[llength $leaves]} {
+        set leaves [lsort -real -decreasing -index 1 $leaves]
+        set latest [lindex $leaves 0 1]
+        set best 0
+        set best_distance inf
+        for {set i 0} {$i < [llength $leaves] && [lindex $leaves $i 1] >= $latest - $leaf_tolerance} {incr i} {
+            foreach inst $leaf_flops([lindex $leaves $i 0]) {
+                set d [distance [lindex $order end] $inst]
+                if {$d < $best_distance} {
+                    set best_distance $d
+                    set best $i
+                }
+            }
+        }
+        set pending $leaf_flops([lindex $leaves $best 0])
+        set leaves [lreplace $leaves $best $best]
+        while {[llength $pending]} {
+            set nearest 0
+            set nearest_distance inf
+            for {set i 0} {$i < [llength $pending]} {incr i} {
+                set d [distance [lindex $order end] [lindex $pending $i]]
+                if {$d < $nearest_distance} {
+                    set nearest_distance $d
+                    set nearest $i
+                }
+            }
+            lappend order [lindex $pending $nearest]
+            set pending [lreplace $pending $nearest $nearest]
+        }
+    }
+    lappend order $last
+    if {[llength $order] != [llength $chain]} {
+        error "cts: chain from [$first getName] lost flops while ordering"
+    }
+    for {set i 1} {$i < [llength $order]} {incr i} {
+        set output [[lindex $order [expr {$i - 1}]] findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_link_[[lindex $order [expr {$i - 1}]] getId]"]
+            $output connect $net
+        }
+        set input [[lindex $order $i] findITerm SI]
+        $input disconnect
+        $input connect $net
+        incr relinked
+    }
+    puts "cts: chain from [$first getName] ordered again, [llength $chain] flops, [llength [array names leaf_flops]] clock leaves"
+}
+puts "cts: $relinked scan links made again"
 
 # Remove the tree buffers left without loads
 for {set removed 1} {$removed} {} {
