@@ -94,6 +94,97 @@ proc gcell_box {xs ys die x0 y0 x1 y1} {
         [expr {min([$die xMax], $gx1 + $step)}] [expr {min([$die yMax], $gy1 + $step)}]]
 }
 
+# Measure the routed design
+extract_routed before
+report_slacks eco 5_3_eco_before
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_before_electrical.txt
+
+# Name a cell's family and its threshold flavour
+proc cell_family {master} {
+    if {[regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $master -> family flavor]} {
+        return [list $family $flavor]
+    }
+    return [list $master ""]
+}
+
+# Read the approved cell list
+set handle [open $build_dir/approved_cells.txt]
+foreach name [split [string trim [read $handle]] "\n"] {
+    set approved($name) 1
+}
+close $handle
+
+# Find the worst setup slack at the slow corner on every signal pin of each cell
+proc cell_slacks {} {
+    global cell_slack
+    array unset cell_slack
+    foreach pin [get_pins -hierarchical *] {
+        set port [get_property $pin lib_pin_name]
+        if {$port in {CLK GCLK}} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack]} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set inst [string range $name 0 [expr {[string last / $name] - 1}]]
+        if {![info exists cell_slack($inst)] || $slack < $cell_slack($inst)} {
+            set cell_slack($inst) $slack
+        }
+    }
+}
+
+# Collect the cells that drive a clock net, which keep their flavour and size
+proc clock_cells {} {
+    global block
+    set cells {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set cells [[$iterm getInst] getName] 1
+            }
+        }
+    }
+    return $cells
+}
+
+# Swap cells to the next higher threshold flavour where the slow corner's setup slack leaves the
+# margin. Each pass reads the slack again, so that cells on one path don't all spend the same slack.
+proc swap_flavours {} {
+    global block approved cell_slack
+    set clock_drivers [clock_cells]
+    set swapped 0
+    foreach margin {400 250 150} {
+        cell_slacks
+        set count 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            lassign [cell_family [[$inst getMaster] getName]] family flavor
+            set higher [dict get {R "" L R SL L "" ""} $flavor]
+            if {$higher eq "" || ![info exists cell_slack($name)] || [dict exists $clock_drivers $name]} {
+                continue
+            }
+            set target ${family}_ASAP7_75t_$higher
+            if {$cell_slack($name) < $margin || ![info exists approved($target)]} {
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster $target]
+            incr count
+        }
+        puts "eco: $count cells swapped to a higher threshold flavour at a setup slack of $margin ps or more"
+        incr swapped $count
+    }
+    return $swapped
+}
+
+# Swap flavours for leakage before any repair. A swap keeps the cell's footprint and pins, so its wires stay.
+set swapped [swap_flavours]
+report_slacks eco 5_3_eco_swapped
+
 # Record every cell but the fillers, and its place, before the repair
 foreach inst [$block getInsts] {
     if {[string match FILLER* [[$inst getMaster] getName]]} {
@@ -101,11 +192,6 @@ foreach inst [$block getInsts] {
     }
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
-# Measure the routed design
-extract_routed before
-report_slacks eco 5_3_eco_before
-report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_before_electrical.txt
 
 # Upsize the driver of every clock net whose sinks see more than 70 ps at the slow corner, which
 # keeps the clock slew under the 60 ps that the specification sets at the typical corner
@@ -134,9 +220,9 @@ set missing [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [s
     || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 || [llength $clock_weak] > 0}]
 if {!$missing} {
     set change_report [open $reports/5_3_eco_changes.txt w]
-    puts $change_report "added 0\nresized 0\nmoved 0\nremoved 0\nclock_drivers_upsized 0\nnets_rerouted 0"
+    puts $change_report "swapped $swapped\nadded 0\nresized 0\nmoved 0\nremoved 0\nclock_drivers_upsized 0\nnets_rerouted 0"
     close $change_report
-    puts "eco: nothing misses on the routed design, which is kept unchanged"
+    puts "eco: nothing misses on the routed design, whose wires are kept"
     write_db $build_dir/5_eco.odb
     report_slacks eco 5_3_eco_after
     exit
@@ -220,6 +306,7 @@ foreach net [$block getNets] {
     }
 }
 set change_report [open $reports/5_3_eco_changes.txt w]
+puts $change_report "swapped $swapped"
 puts $change_report "added $added"
 puts $change_report "resized $resized"
 puts $change_report "moved $moved"
