@@ -10,7 +10,8 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 
-.PHONY: help bench function xcheck west-east xcheck-final west-east-final scan-shift-final checks-negative ci signoff release
+.PHONY: help bench function xcheck west-east xcheck-final west-east-final scan-shift-final checks-negative ci signoff release \
+        hold-buffers hold-buffers-bad
 
 help:
 	@echo "make bench          testbench runs on the RTL through signoff (lock, design, bench)"
@@ -83,6 +84,26 @@ signoff: final
 	$(MAKE) --no-print-directory xcheck-final west-east-final scan-shift-final
 	$(MAKE) --no-print-directory views check-abstract-bad check-views-sdc-bad check-model-bad
 	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory hold-buffers-bad hold-buffers
+
+# Hold buffers in the final netlist against the target of half of release 1.0's 2,634. It runs after the
+# sign-off, so that a miss still leaves the verdict.
+HOLD_LIMIT ?= 1317
+
+hold-buffers: final
+	@if CHECK_DB=$(FLOW_BUILD)/6_final.odb HOLD_LIMIT=$(HOLD_LIMIT) $(OPENROAD) -no_init -exit scripts/hold_classes.tcl \
+	    > $(FLOW_BUILD)/reports/6_final_hold_classes.txt 2>&1; then \
+	    grep hold_classes: $(FLOW_BUILD)/reports/6_final_hold_classes.txt; \
+	else \
+	    cat $(FLOW_BUILD)/reports/6_final_hold_classes.txt; exit 1; fi
+
+# The count must fail against a target below it
+hold-buffers-bad: final
+	@if CHECK_DB=$(FLOW_BUILD)/6_final.odb HOLD_LIMIT=10 $(OPENROAD) -no_init -exit scripts/hold_classes.tcl \
+	    > $(FLOW_BUILD)/logs/hold_buffers_bad.log 2>&1; then \
+	    echo "hold-buffers-bad: a target of 10 passed"; exit 1; fi
+	@grep -q "over the target of 10" $(FLOW_BUILD)/logs/hold_buffers_bad.log
+	@echo "hold-buffers-bad: failed against a target of 10 as it must"
 
 # Release bars on the closure database
 release: final

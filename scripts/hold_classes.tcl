@@ -1,5 +1,5 @@
 # Hold buffer classes
-# Usage: CHECK_DB=build/flow/4_cts.odb openroad -no_init -exit scripts/hold_classes.tcl
+# Usage: CHECK_DB=build/flow/4_cts.odb [HOLD_LIMIT=N] openroad -no_init -exit scripts/hold_classes.tcl
 if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
     error "hold_classes: set CHECK_DB to an existing database"
 }
@@ -102,4 +102,12 @@ foreach key [lsort [array names count]] {
 }
 foreach key [lsort [array names source]] {
     puts [format "hold_classes: driven by %-20s %6d" $key $source($key)]
+}
+
+# Hold the count to its target when one is given
+if {[info exists ::env(HOLD_LIMIT)]} {
+    if {$total > $::env(HOLD_LIMIT)} {
+        error "hold_classes: $total hold buffers, over the target of $::env(HOLD_LIMIT)"
+    }
+    puts "hold_classes: $total hold buffers, within the target of $::env(HOLD_LIMIT)"
 }

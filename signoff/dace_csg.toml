@@ -98,3 +98,12 @@ reason = "four-phase request and acknowledge of the ring bridge, each through a 
 scheme = "qualified"
 from = ["ring_bridge.core_access_*", "ring_bridge.ring_reply_*"]
 reason = "access and reply holding registers, loaded only on the handshake and read after the synchronized request or acknowledge"
+
+# Release 1.1 goals: power 10% and cell area 4% below release 1.0's, in the same workload window and outline
+[[goal]]
+figure = "power_mw"
+max = 50.7
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7840
