@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work began, by reading it against the
 requirements, the ASAP7 macro views and their Liberty. Each finding below is
 a failing case worked through the plan, with its fix and the test or run
-that covers it. A second reading of the plan later added S1 to S6. Run names
+that covers it. A second reading of the plan later added S1 to S6, and a
+reading of release 1.0 added H1 to H5. Run names
 are the testbench's plusargs (``+test=NAME``), as listed in the README.
 
 .. list-table::
@@ -157,3 +158,45 @@ are the testbench's plusargs (``+test=NAME``), as listed in the README.
        high with status 3 and does not execute it.
      - ``reset_step``, with a core reset stepped over a ring write that is
        answered with status 3
+   * - H1
+     - The routed repair destroys every signal wire and routes the block
+       again after adding a few cells, which moved setup from +12.9 to
+       +8.4 ps in R08 and would outdate every view after a metal fix.
+     - high
+     - Reroute only the nets whose pins changed or moved, with an
+       incremental global route, then extract and repair once more.
+     - Open. An incremental stage routed 986 of 59,578 nets on R08's routed
+       database and the detailed router ended with 2.08 million violations
+       and a crash, so the stage still routes the whole block.
+   * - H2
+     - Release 1.0 names a commit whose README and record describe run R05,
+       and its release and record runs came from another database.
+     - high
+     - The README keeps a table of releases with the commit built, the first
+       commit that describes it, the run and the verdict. From 1.1 on,
+       ``make signoff``, ``--record`` and ``make release`` come from one
+       database of one clean checkout with the lock check.
+     - The releases table in the README
+   * - H3
+     - Scan chains are ordered by position before the clock tree, so
+       neighbours hang on branches up to 60 ps apart and scan shift takes
+       1,017 of the 1,585 hold buffers at the clock tree.
+     - medium
+     - After the tree is built, each chain is ordered again by clock leaf,
+       latest leaf first, nearest leaf within 5 ps of the latest.
+     - The clock tree stage on R08's placement: 597 hold buffers, 60 of them
+       on scan inputs (``scripts/hold_classes.tcl``)
+   * - H4
+     - The plan and the integration notes gave the 3% IR-drop limit on two
+       supplies, 18.9 mV and 21 mV.
+     - medium
+     - Both give the basis that sign-off computes, 3% of the typical
+       corner's 0.7 V (21 mV), and the block's share of the chip's budget.
+     - The plan (Power grid) and the integration notes (Power)
+   * - H5
+     - The routed repair works to 0 ps setup and 2 ps hold before a full
+       reroute, so sign-off reads a different result.
+     - medium
+     - The margins stay in the flow and are derived in the plan. With H1's
+       incremental route the repair's result would be what sign-off reads.
+     - Open with H1

@@ -116,16 +116,27 @@ block. Connect the chip grid to every M9 strap.
 
 The block holds its static IR drop within 3% of the supply on each rail,
 measured from its M9 pins with the power of the workload run at the typical
-corner (0.7 V, so 21 mV). The figure assumes that the chip feeds each rail
-from a bump array at a 43.2 um pitch both ways, with one source point on an
-M9 strap under each bump, 15 points for each rail, and the VSS columns
-midway between the VDD columns. The points are listed in the ``[power]``
-table of the sign-off configuration. A single point under each bump is the
-pessimistic case, since a bump pad also touches the strap along its width,
-and a sparser feed raises the drop. The drop of the chip grid up to those
-pins adds to it, so the chip must keep its own share of the total budget
-down to the pins. For the chip's IR analysis the macros count with the
-figures below, and the logic with the block's power from its sign-off run.
+corner. The limit is therefore 3% of 0.7 V, 21 mV, and this is the basis
+that the block's sign-off computes. Release 1.0 (run R08) drops 19.2 mV
+(2.75%) on VDD and 13.5 mV (1.93%) on VSS. The figure assumes that the chip
+feeds each rail from a bump array at a 43.2 um pitch both ways, with one
+source point on an M9 strap under each bump, 15 points for each rail, and
+the VSS columns midway between the VDD columns. The points are listed in the
+``[power]`` table of the sign-off configuration. A single point under each
+bump is the pessimistic case, since a bump pad also touches the strap along
+its width, and a sparser feed raises the drop.
+
+The block's share of the chip's budget is its own drop from the M9 pins
+down, at most 21 mV. The chip grid's drop from the bumps to those pins adds
+to it, so the chip must hold its own part of the total budget to the
+difference.
+
+For the chip's IR analysis, take the block's total power from its sign-off
+run as one figure (56.4 mW in R08). That total already holds each macro
+twice over: once at its Liberty power, driven by the workload's activity,
+and once more at the figure below, which the block's limits add on top. Do
+not add the figures below to it again. They are given for a chip analysis
+that models the macros on their own.
 
 ===================== ===== ==========
 Macro                 Count mW each
@@ -134,6 +145,9 @@ fakeram_256x128       4     2.0
 fakeram_256x64        3     1.2
 fakeregfile_64x64     1     0.9
 ===================== ===== ==========
+
+The macros have a typical view only, so every power figure that includes
+them is an estimate.
 
 Scan
 ----

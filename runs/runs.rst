@@ -16,6 +16,7 @@ R05  04f5eb3 routed, GDS, whole sign-off  +17.0      0       -5.6      0        
 R06  11b1477 routed, GDS, whole sign-off  -5.8       -5.8    -1.2      0        0        8,149 um2 cells
 R06E d8f4da4 R06 repaired, whole sign-off  +5.1       0       +0.2      0        0        8,150 um2 cells
 R08  0f11a11 make signoff, SIGNOFF PASS    +8.4       0       +2.3      0        0        8,169 um2 cells
+R09  6c8579c global route, trial         +16.0      0       +0.6      0        n/a      16,250 um2 design
 ==== ======= ============================ ========== ======= ========= ======== ======== ===============
 
 R02 and R03 were built from the working tree of the commit named, before the
@@ -26,6 +27,10 @@ figures are those before the routed repair stage (see its record). R06 ran
 without the routed repair, which was then tried on a copy of its routed
 database; R06E is that repaired copy, signed off (SIGNOFF PASS). DRC is the
 router's count and the kit deck's verdict, which passed in every routed run.
+
+R09's figures are the flow's global-route reports after repair, without
+extraction; its area is the placed design area with the macros, as the flow
+prints it.
 
 ``signoff.csv`` beside this file holds the main figures of R06E as the
 ``signoff run --record`` of that run wrote them; the record check compares

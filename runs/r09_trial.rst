@@ -1,0 +1,95 @@
+R09: gated RTL and the new clock tree stage, to global route
+=============================================================
+
+R09 is a trial of release 1.1's first changes, built from the working tree of
+commit 6c8579c (the RTL of f28a1f1 and its clock tree stage) in a checkout of
+its own with 6 threads, through global route and its repair. It was stopped
+in detailed routing, so no figure below comes from extraction or sign-off.
+The release 1.0 figures beside it are R08's own reports at the same stages.
+
+What changed
+------------
+
+The RTL clocks each of the eight macros through an ICG on the macro's own
+enable and puts 2,275 registers behind 52 clock gates (``runs/r08_power.rst``
+gives the reasons). The clock tree stage takes each memory gate off the clock
+port before the tree and feeds it from a tap 80 ps plus 25 ps ahead of the
+mean register latency, and it orders every scan chain again by clock leaf
+once the tree is built. The stage's log shows every memory gate within 7 ps
+of its target:
+
+::
+
+   cts: 8 memory clock gates taken off the clock ports
+   cts: mean latency of 4665 ungated core registers 408.5 ps
+   cts: memory gate shadow_model/tag0/clock_gate from clknet_leaf_1_clk_core at 302.9 ps, target 303.5 ps
+   cts: memory gate shadow_model/plru/clock_gate from delaynet_8_clk_core at 310.0 ps, target 303.5 ps
+   cts: 8900 scan links made again
+
+Results
+-------
+
+==================================== ============== ==============
+Figure                               R08 (1.0)      R09
+==================================== ============== ==============
+synthesized cells                    55,439         52,989
+synthesized cell area                7,048.6 um2    6,796.8 um2
+design area after the clock tree     16,164 um2     15,970 um2
+setup at SS after the tree           +40.9 ps       +5.7 ps
+hold at FF after the tree            +0.7 ps        -2.1 ps
+hold buffers after the tree          1,585          1,448
+of them on scan inputs only          1,017          153
+of them functional                   515            1,216
+global route before repair, setup    -65.4 ps       -72.7 ps
+global route before repair, TNS      -348.4 ps      -2,227.2 ps
+slew misses before repair            44             122
+global route after repair, setup     +18.4 ps       +16.0 ps
+global route after repair, hold      +3.2 ps        +0.6 ps
+hold buffers after global route      2,634          1,895
+global route wire length             640,068 um     629,595 um
+global route overflow                0              0
+==================================== ============== ==============
+
+The same clock tree stage run on R08's placement, without the gated RTL,
+gave 597 hold buffers at the tree, 60 of them on scan inputs, so the chain
+order alone removes most of the scan-shift class. With the gated RTL the
+functional class more than doubled and took most of that gain back. Where
+those buffers sit was counted by the load they serve: 129 on ``D`` pins of
+``record_checker`` registers, 117 on inverters in ``shadow_model``, 75 on
+inverters in ``csr_bank``, 69 on NOR gates in ``shadow_model``, 43 on AND
+gates in ``mismatch_log`` and 41 on inverters in ``pred_queue``. The
+inverters and gates in the memory units lead to macro pins, whose clocks
+now come through the memory gates. The cause was not traced further.
+
+The scan reorder did not lengthen the wiring: global route wire length fell
+1.6% against R08.
+
+Global route in R05 and R08
+---------------------------
+
+The slack before the global route repair fell from -36.8 ps in R05 to
+-65.4 ps in R06 and R08, with the same clock tree stage result (+40.9 ps).
+Global route alone, repeated on both clock tree databases, gives the same
+two figures. Both worst paths are the synchronized core reset's fan-out,
+ten placement buffers deep, into ``csr_bank``:
+
+::
+
+   R05:  2   18.0   36.4   30.0  533.5 v place4696/Y (BUFx6f_ASAP7_75t_L)
+         1    1.4   20.8   34.9  568.3 ^ _09_/Y (INVx4_ASAP7_75t_R)
+         2   20.0   49.8   29.1  597.4 ^ place3720/Y (BUFx6f_ASAP7_75t_L)
+   R08:  2   22.9   42.3   28.9  532.4 v place4696/Y (BUFx6f_ASAP7_75t_L)
+         1    1.4   28.0   55.8  588.3 ^ _09_/Y (INVx4_ASAP7_75t_R)
+         2   22.5   55.0   33.0  621.2 ^ place3720/Y (BUFx6f_ASAP7_75t_L)
+
+Global route gave two nets of that fan-out 4.9 and 2.5 fF more wire, which
+slowed the ``INVx4`` between them from 34.9 to 55.8 ps, and the path ends
+28.6 ps later. R06 routed 33 more nets than R05 (its tie cells) on the same
+layer capacities, so the router took other routes. The repair recovers the
+path in every run, so the fan-out was not changed.
+
+Not run
+-------
+
+Detailed route, extraction, the routed repair and sign-off were not run on
+R09, so its power and final area are not measured.

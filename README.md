@@ -16,17 +16,26 @@ pins marked on the die edge by group. The four tag macros and the PLRU
 register file sit in the middle of the south half, the prediction queue
 copies west of them and the log macro in the south-west corner.
 
-**Status: signed off. `make signoff` of commit 0f11a11 from a clean checkout
-(run R08) gave SIGNOFF PASS, and release 1.0 is commit 0f11a11.**
+**Status: release 1.0 is signed off (run R08). Release 1.1, which recovers
+power and area on the same outline, pins, macros and function, is in
+progress and not signed off: its clock gates and flow changes have not yet
+been through a layout and sign-off run.**
 
-Run R08 built every stage in one command with 6 threads in 3 h 18 min,
-including the routed repair, which added 9 cells, and ended with
-`SIGNOFF PASS dace_csg: 28 passed` and exit status 0. The own checks and the
-views in the same run passed. `signoff run --release` was not repeated on
-R08's database; it passed on R06E, the earlier repaired copy of R06 (see
-`runs/r06_closure.rst`), and `make release` runs it. `runs/signoff.csv` holds
-R06E's figures from a run with `--record`, and R08's record check passed
-against them. `runs/r08_closure.rst` gives the run.
+## Releases
+
+| Release | Design files built | First commit that describes it | Run | Verdict | Rebuild |
+| --- | --- | --- | --- | --- | --- |
+| 1.0 | 0f11a11 | dee847f | R08, `make signoff` of a clean checkout of 0f11a11, 6 threads, 3 h 18 min | SIGNOFF PASS, 28 passed; the lock check was not applicable in that checkout | `git checkout 0f11a11`, then `make signoff THREADS=6` beside the locked files |
+| 1.1 | not cut | | | | |
+
+Release 1.0's own commit still carries the README and record of run R05, so
+dee847f is the first commit that describes it. `signoff run --release` and
+`--record` ran on R06E, an earlier repaired copy of R06, not on R08's
+database (`runs/r06_closure.rst`), and `runs/signoff.csv` holds R06E's
+figures; R08's record check passed against them. From release 1.1 on,
+`make signoff`, `signoff run --record` and `make release` come from one
+database of one clean checkout in which the lock check runs, and the release
+commit holds that run's README, record and `runs/signoff.csv`.
 
 ## Targets and results
 
@@ -52,6 +61,33 @@ against them. `runs/r08_closure.rst` gives the run.
 | hand-off views | LEF, SS and FF models, netlists, SPEF, standalone SDC, pin table, cell list | every view written and checked; pin table equal to `doc/pin_table.txt` | R08, `make views` |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | R08, sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 100% and 95% (survivor 100 listed below) | R08, sign-off |
+
+Release 1.1 adds three goals, held in the sign-off configuration (power and
+cell area) and in `make signoff` (hold buffers). Every item above must still
+pass. No 1.1 layout has been signed off yet, so the measured column is
+release 1.0's.
+
+| Goal for 1.1 | Bound | Release 1.0 (R08) | 1.1 so far |
+| --- | --- | --- | --- |
+| power in the workload window | at most 50.7 mW | 56.4 mW | not measured |
+| cell area | at most 7,840 um2 | 8,169 um2 | synthesis 251.8 um2 below 1.0's |
+| hold buffers in the final netlist, `scripts/hold_classes.tcl` | at most 1,317 | 2,641 | 1,448 at the clock tree in trial R09, against 1,585 in R08 |
+
+Release 1.0's power by group, from `runs/r08_power.rst` (TT, workload
+window; every figure that includes a macro is an estimate, since the macros
+have a typical view only):
+
+| Group | mW |
+| --- | --- |
+| macros, Liberty (21.8 of it on their clock pins in every cycle) | 23.1 |
+| macros, IR-analysis figures that the limits add | 12.5 |
+| register clock pins | 8.4 |
+| clock tree buffers and gates | 6.8 |
+| combinational logic and hold buffers | 4.6 |
+| registers, rest | 0.9 |
+| total | 56.4 |
+
+Leakage is 1.09 mW at TT and 1.53 mW at SS, 1.03 mW of it in the macros.
 
 ## What you need
 
@@ -120,6 +156,9 @@ RTL freeze). The outline follows from that synthesis: core 210.816 x 131.760
 um, die 215.136 x 136.080 um. Two changes followed in commit 011286a, each
 with its reason in the plan: four copies of the model's same-set flag (setup
 in R04) and the set-sequence rewind on a target change (a failing test).
+For release 1.1, commit f28a1f1 clocks each macro through a clock gate on its
+own enable and puts 2,275 registers behind 52 clock gates, with the R08
+power report as its reason (see the plan, RTL freeze).
 
 ## Own checks beside the sign-off command
 
@@ -133,17 +172,38 @@ does not measure, and each is shown failing once on a bad input.
 | four-state reset simulation | `scripts/sim_check.sh reset_xcheck` | reset withheld |
 | five-cycle west-to-east path | `scripts/sim_check.sh west_east` | an expected latency of 4 |
 | scan shift through every chain | `scripts/sim_check.sh scan_shift` | the RTL, which has no chains |
+| hold buffers in the final netlist | `scripts/hold_classes.tcl` with `HOLD_LIMIT` | a target of 10 |
 
 ## Open items
 
-- `signoff run --release` ran on R06E, not on R08's database, and
-  `runs/signoff.csv` holds R06E's figures rather than R08's.
-- Scan shift is the largest class of hold buffers (1,017 of 1,585 at the
-  clock tree stage). The hold reports read show the A4 and A3 word
-  registers clocked up to about 60 ps apart; the tree was not changed for it.
-- Mutant survivor 100 (bit 25 of the hit counter) can only show after 2^25
-  hits, at least 37 ms of simulated time, far beyond the bench's 40-second
-  budget.
+- Release 1.1 is not through a layout. Trial R09 (`runs/r09_trial.rst`)
+  took the gated RTL and the new clock tree stage to global route only.
+  Its clock tree stage met setup (+5.7 ps) and missed hold by 2.1 ps before
+  global route, and functional hold buffers rose from 515 to 1,216 while
+  scan-shift ones fell from 1,017 to 153; the cause is not found.
+- The routed repair still routes the whole block again (review finding H1).
+  An incremental stage in the order that the closing notes give routed 986
+  of 59,578 nets on R08's routed database, and the detailed router ended
+  with 2.08 million violations and a crash. The stage now swaps threshold
+  flavours by slack before its repair (6,065 cells on R08's routed design),
+  which keeps wires, and still reroutes everything when the repair adds a
+  cell.
+- The hold-buffer goal cannot stand in `signoff/pending`: the locked list of
+  open items takes only `dace_csg:` keys, while the requirements put an own
+  script's miss under a key without a colon. `make signoff` runs the count
+  after the sign-off and fails on a miss.
+- A new mutant survives in `req_arbiter` (the reset of one ID group's age
+  bits inverted): the bench never times out an ID of that group. The bench
+  is locked at release 1.0's, so no test was added. Mutant survivor 100
+  (bit 25 of the hit counter) still needs 2^25 hits, beyond the bench's
+  40-second budget.
+- The global-route slack before repair fell from -36.8 ps in R05 to
+  -65.4 ps in R06 and R08 on the same clock tree. Both worst paths are the
+  synchronized core reset's fan-out of ten placement buffers into
+  `csr_bank`; in R08 global route gave two of its nets 4.9 and 2.5 fF more
+  wire (18.0 to 22.9 fF and 20.0 to 22.5 fF), which slowed the
+  `INVx4` between them from 34.9 to 55.8 ps. The reset fan-out was not
+  changed.
 - The views have no TT corner, since the flow loads only SS and FF, and the
   supply pins are the M9 straps only (the M8 straps lie under them).
 - The engine count places about 17% above the 50,000 estimate even at 6
