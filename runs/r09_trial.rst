@@ -88,6 +88,25 @@ slowed the ``INVx4`` between them from 34.9 to 55.8 ps, and the path ends
 layer capacities, so the router took other routes. The repair recovers the
 path in every run, so the fan-out was not changed.
 
+Flavour swaps on R08's routed design
+------------------------------------
+
+The routed repair stage of commit b02bd23 ran on a copy of R08's routed
+database (4 threads). It swapped 6,065 cells to a higher threshold flavour
+(2,553 at 400 ps of setup slack or more, 2,193 at 250 ps, 1,319 at 150 ps),
+which took setup from +12.9 to -8.9 ps, since cells on one path spent the
+same slack within a pass. The repair added 13 cells and resized 3, and the
+stage then routed the whole block again:
+
+::
+
+   eco: 5_3_eco_before setup_wns_slow_ps 12.9, setup_tns_ps 0.0, hold_wns_fast_ps -1.7, slew_violations 2, capacitance_violations 0
+   eco: 5_3_eco_swapped setup_wns_slow_ps -8.9, setup_tns_ps -32.0, hold_wns_fast_ps -1.7, slew_violations 6, capacitance_violations 0
+   eco: 5_3_eco_after setup_wns_slow_ps 11.7, setup_tns_ps 0.0, hold_wns_fast_ps 1.7, slew_violations 1, capacitance_violations 0
+
+One slew miss remains after the reroute, so the stage needs a second round
+before it can serve a release. Its leakage was not measured.
+
 Not run
 -------
 
