@@ -391,6 +391,17 @@ the scan ports and the chain ends stay as stitched. On the placement of
 release 1.0 this took the hold buffers of the clock tree stage from 1,585 to
 597, and those on scan inputs from 1,017 to 60.
 
+Every clock gate is hung on the tap of the register tree whose latency lands
+its registers (or, for a memory gate, its macro 80 ps early) on the mean of
+the ungated registers. Each one hangs through a BUFx8 of its own placed at the
+tap's driver, so the tap sees one pin and a short wire. Hung directly, gates
+up to 100 um away loaded taps high in the tree: on the gated RTL's placement
+(trial R09) the leaves under two such taps were clocked up to 100 ps after the
+rest, and the tree stage needed 1,448 hold buffers. Through their own buffers
+it needed 1,171 on the same placement, and the worst hold before repair rose
+from -67.5 to -59.2 ps. Moving the tree builder's far buffers to the centre of
+their sinks was also tried there, and gave 1,426: it is not in the flow.
+
 ========= ============ ==================================================
 Chain     Clock        Scan ports
 ========= ============ ==================================================
@@ -709,6 +720,15 @@ spare, and the 10 ps added at the macro inputs covers R05's extra loss of
 (see the review's finding H1). In R08 that route left setup at +8.4 ps
 against +12.9 ps before the repair, so the repair's own result is not what
 sign-off reads until the route is incremental.
+
+The routed repair first swaps cells to the next higher threshold flavour
+(SLVT to LVT, LVT to RVT) in three passes, at setup slacks of 400, 250 and
+150 ps, leaving clock drivers alone. Cells on one path can spend the same
+slack within a pass, so every swapped cell whose slack then falls under 10 ps,
+or that drives or feeds a pin over its slew limit, goes back to its flavour,
+and the check repeats until no cell goes back. On R08's routed design this
+made 6,065 swaps and took 19 cells back, and setup went from +12.9 to +12.7 ps
+with the slew misses unchanged at two.
 
 RTL freeze
 ----------

@@ -177,16 +177,43 @@ foreach entry $macro_clock_pins {
         [[$iterm getMTerm] getName] [$best_net getName] [expr {1e12 * $best_latency}] [expr {1e12 * $target}]]
 }
 
-# Feed each memory clock gate from the tap that clocks its macro 80 ps ahead of the registers, less the gate's own delay
+# Hang a clock gate on a tap through a buffer of its own, placed at the tap's driver. Hung directly,
+# a gate's pin and its wire (up to 100 um) loaded taps high in the tree and made every register below
+# them late: in trial R09, leaves under two such taps were clocked up to 100 ps after the others, and
+# 409 endpoints missed hold by up to 58 ps before repair.
+set hang_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set hang_delay 20e-12
+set hang_count 0
+proc hang_on_tap {clock_pin tap_net} {
+    global block hang_buffer hang_count
+    set driver [[$tap_net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set name "clkbuf_hang_$hang_count"
+    incr hang_count
+    set buffer [odb::dbInst_create $block $hang_buffer $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm Y] connect $net
+    if {[$clock_pin getNet] ne "NULL"} {
+        $clock_pin disconnect
+    }
+    $clock_pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# Feed each memory clock gate from the tap that clocks its macro 80 ps ahead of the registers, less
+# the gate's own delay and its hang buffer's
 set gate_delay 25e-12
 foreach inst $memory_gates {
     lassign [$inst getLocation] gate_x gate_y
-    set target [expr {$register_mean - $macro_early - $gate_delay}]
+    set target [expr {$register_mean - $macro_early - $gate_delay - $hang_delay}]
     lassign [closest_tap $taps $gate_x $gate_y 80000 $target] best_net best_latency
     if {$best_net eq "NULL"} {
         error "cts: no ungated tap within 80 um of [$inst getName]"
     }
-    [$inst findITerm CLK] connect $best_net
+    hang_on_tap [$inst findITerm CLK] $best_net
     puts [format "cts: memory gate %s from %s at %.1f ps, target %.1f ps" [$inst getName] [$best_net getName] \
         [expr {1e12 * $best_latency}] [expr {1e12 * $target}]]
 }
@@ -228,14 +255,13 @@ foreach inst [$block getInsts] {
         set total [expr {$total + $register_latency($register)}]
     }
     set insertion [expr {$total / [llength $registers] - $gate_latency}]
-    set target [expr {$register_mean - $insertion}]
+    set target [expr {$register_mean - $insertion - $hang_delay}]
     lassign [$inst getLocation] gate_x gate_y
     lassign [closest_tap $taps $gate_x $gate_y 60000 $target] best_net best_latency
     if {$best_net eq "NULL"} {
         error "cts: no ungated tap within 60 um of [$inst getName]"
     }
-    $clock_pin disconnect
-    $clock_pin connect $best_net
+    hang_on_tap $clock_pin $best_net
     puts [format "cts: %s moved from %.1f to %.1f ps on %s, subtree %.1f ps, %d registers" [$inst getName] \
         [expr {1e12 * $gate_latency}] [expr {1e12 * $best_latency}] [$best_net getName] [expr {1e12 * $insertion}] [llength $registers]]
 }

@@ -152,18 +152,45 @@ proc clock_cells {} {
     return $cells
 }
 
+# List the pins that miss their slew limit, from the timer's report
+proc slew_violators {} {
+    set pins [dict create]
+    set count [sta::max_slew_violation_count]
+    if {$count == 0} {
+        return $pins
+    }
+    global reports
+    report_check_types -max_slew -violators > $reports/5_3_eco_swap_slew.txt
+    set handle [open $reports/5_3_eco_swap_slew.txt]
+    set text [read $handle]
+    close $handle
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+            dict set pins $pin 1
+        }
+    }
+    if {[dict size $pins] == 0} {
+        error "eco: $count slew misses counted, none found in the report"
+    }
+    return $pins
+}
+
 # Swap cells to the next higher threshold flavour where the slow corner's setup slack leaves the
-# margin. Each pass reads the slack again, so that cells on one path don't all spend the same slack.
+# margin. Each pass reads the slack again; cells on one path can still spend the same slack within a
+# pass (on R08 the swaps took setup from +12.9 to -8.9 ps), so every swapped cell whose slack then
+# falls under the floor, or whose output misses its slew limit, goes back to its flavour, until none does.
 proc swap_flavours {} {
     global block approved cell_slack
     set clock_drivers [clock_cells]
-    set swapped 0
+    set swap_floor 10
+    set swapped [dict create]
     foreach margin {400 250 150} {
         cell_slacks
         set count 0
         foreach inst [$block getInsts] {
             set name [$inst getName]
-            lassign [cell_family [[$inst getMaster] getName]] family flavor
+            set master [[$inst getMaster] getName]
+            lassign [cell_family $master] family flavor
             set higher [dict get {R "" L R SL L "" ""} $flavor]
             if {$higher eq "" || ![info exists cell_slack($name)] || [dict exists $clock_drivers $name]} {
                 continue
@@ -172,13 +199,58 @@ proc swap_flavours {} {
             if {$cell_slack($name) < $margin || ![info exists approved($target)]} {
                 continue
             }
+            if {![dict exists $swapped $name]} {
+                dict set swapped $name $master
+            }
             $inst swapMaster [[ord::get_db] findMaster $target]
             incr count
         }
         puts "eco: $count cells swapped to a higher threshold flavour at a setup slack of $margin ps or more"
-        incr swapped $count
     }
-    return $swapped
+    for {set round 1} {$round <= 10} {incr round} {
+        cell_slacks
+        set slew_pins [slew_violators]
+        # A slew miss goes back to the cell that drives the pin, or to a cell one stage ahead of it,
+        # whose slower edge the driver passes on
+        set suspects [dict create]
+        dict for {pin found} $slew_pins {
+            set timer_pin [sta::find_pin $pin]
+            if {$timer_pin eq "NULL" || $timer_pin eq ""} {
+                error "eco: no pin for the slew miss at $pin"
+            }
+            set load [sta::sta_to_db_inst [$timer_pin instance]]
+            set net [[$load findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            dict set suspects [[$driver getInst] getName] 1
+            foreach iterm [[$driver getInst] getITerms] {
+                set input [$iterm getNet]
+                if {[$iterm isOutputSignal] || $input eq "NULL" || [$input isSpecial]} {
+                    continue
+                }
+                set ahead [$input getFirstOutput]
+                if {$ahead ne "NULL"} {
+                    dict set suspects [[$ahead getInst] getName] 1
+                }
+            }
+        }
+        set restored 0
+        dict for {name master} $swapped {
+            set missing [expr {([info exists cell_slack($name)] && $cell_slack($name) < $swap_floor) || [dict exists $suspects $name]}]
+            if {$missing} {
+                [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+                dict unset swapped $name
+                incr restored
+            }
+        }
+        puts "eco: round $round of the swap check, $restored cells restored to their flavour"
+        if {$restored == 0} {
+            break
+        }
+    }
+    return [dict size $swapped]
 }
 
 # Swap flavours for leakage before any repair. A swap keeps the cell's footprint and pins, so its wires stay.
