@@ -174,8 +174,11 @@ Hand-off views
 ``make views`` writes every view into ``build/flow/views/`` from the final
 database of the flow (``6_final.odb``, the result of the routed repair stage),
 and ``make signoff`` runs it too. None of the views is kept in the repository.
-The corners are SS (0.63 V, 100 C) and FF. The kit has TT libraries, but the
-flow loads only SS and FF, so there is no TT timing model yet.
+The timing views come at three corners: SS (0.63 V, 100 C), FF and TT. The flow
+itself loads only SS and FF; the TT views are written from the same final
+database and parasitics with the kit's TT libraries. Each corner's constraints
+and model are written in an OpenROAD session that holds only that corner's
+libraries, so no other corner's delays reach them.
 
 ============================ ==================================================================
 View                         How it is made
@@ -185,14 +188,14 @@ View                         How it is made
 ``dace_csg.lef``             ``write_abstract_lef -bloat_occupied_layers``: the outline, every
                              signal pin on its layer and edge (M4 west and east, M5 north and
                              south), VDD and VSS as M9 straps, obstructions on M1 to M9
-``liberty/dace_csg_CORNER``  ``write_timing_model`` in a session that holds only the SS (or FF)
+``liberty/dace_csg_CORNER``  ``write_timing_model`` in a session that holds only the SS, FF or TT
                              libraries, from the extracted parasitics and the functional
                              constraints without ``set_driving_cell``
 ``dace_csg.v``               the logic cells and macros, tie cells included, without fill, tap,
                              decap or antenna cells, for simulation and timing
 ``dace_csg_physical.v``      every instance with its supply connections, for LVS
-``dace_csg.spef``            OpenRCX with the kit's one rule file, which serves both corners
-``sdc/dace_csg_MODE_CORNER`` the ``func`` and ``shift`` constraints at SS and FF, each standing
+``dace_csg.spef``            OpenRCX with the kit's one rule file, which serves every corner
+``sdc/dace_csg_MODE_CORNER`` the ``func`` and ``shift`` constraints at SS, FF and TT, each standing
                              alone
 ``dace_csg_cells.txt``       every cell master of the final netlist with its count, threshold
                              flavor, drive and verdict against the approved set

@@ -28,7 +28,7 @@ foreach master $macro_masters {
 }
 
 # List the timing views of each corner
-set corner_tags {slow SS fast FF}
+set corner_tags {slow SS fast FF typ TT}
 foreach {corner tag} $corner_tags {
     set libs($corner) {}
     foreach flavor {RVT LVT SLVT} {

@@ -1,7 +1,7 @@
 # Dace-CSG hand-off views
 
 VIEW_DB ?= $(FLOW_BUILD)/6_final.odb
-VIEW_CORNERS ?= slow fast
+VIEW_CORNERS ?= slow fast typ
 VIEW_MODES := func shift
 VIEWS := $(FLOW_BUILD)/views
 SDC_HELPER := /opt/signoff/sdc.tcl

@@ -112,7 +112,7 @@ test command. It prints one line per step and closes with `N passed, N failed`.
 | `make route` | clock tree, global routing with repair, antennas, detailed routing and fill |
 | `make final` | database, netlist, DEF, GDS and picture of the repaired design (`ROUTED_REPAIR=0` takes the routed design) |
 | `make eco` | the routed repair on extracted parasitics (clock drivers, slew, setup, hold), which keeps the routed design when nothing misses and otherwise routes the whole design again on its guides |
-| `make views` | LEF, SS and FF timing models, netlists, SPEF, standalone SDC, pin table and cell list of the final database |
+| `make views` | LEF, SS, FF and TT timing models, netlists, SPEF, standalone SDC, pin table and cell list of the final database |
 | `make signoff` | everything from a clean checkout to GDS, the own checks on the final netlist, the views, and the whole `signoff run`, which stops make on SIGNOFF FAIL |
 | `make release` | the release bars of `signoff run --release` on the final database |
 
@@ -204,8 +204,10 @@ does not measure, and each is shown failing once on a bad input.
   wire (18.0 to 22.9 fF and 20.0 to 22.5 fF), which slowed the
   `INVx4` between them from 34.9 to 55.8 ps. The reset fan-out was not
   changed.
-- The views have no TT corner, since the flow loads only SS and FF, and the
-  supply pins are the M9 straps only (the M8 straps lie under them).
+- The supply pins of the abstract are the M9 straps only (the M8 straps lie
+  under them). The TT timing model and constraints are new in 1.1: `make
+  views-liberty-typ` on R08's final database wrote them, with a `clk_core`
+  latency of 227.8 ps early and 262.6 ps late in `func`.
 - The engine count places about 17% above the 50,000 estimate even at 6
   engines; the plan gives the synthesized size by unit and the corrected
   planned size.
