@@ -29,19 +29,20 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core at the starting utilization, 1.6 to 1 east-west:
-# area = (cell area + macro area) / 0.54, height = sqrt(area / 1.6) on whole rows, width = 1.6 x height on whole sites
+# Keep the core frozen with the outline at RTL freeze, sized then at 54% starting utilization, 1.6 to 1
+# east-west: area = (cell area + macro area) / 0.54, height = sqrt(area / 1.6) on whole rows, width =
+# 1.6 x height on whole sites. Sized again from a later netlist, the die would move every pin.
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $core_aspect / $site_width)}]
+set core_width 210.816
+set core_height 131.760
+set core_area [expr {$core_width * $core_height}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set report [open $build_dir/reports/core_size.txt w]
 foreach line [list \
     [format "cell_area_um2 %.1f" $cell_area] \
     [format "macro_area_um2 %.1f" $macro_area] \
-    [format "core_area_um2 %.1f = (%.1f + %.1f) / %.2f" $core_area $cell_area $macro_area $core_utilization] \
+    [format "core_area_um2 %.1f, frozen at RTL freeze for a starting utilization of %.2f" $core_area $core_utilization] \
     [format "core_um %.3f x %.3f" $core_width $core_height] \
     [format "utilization %.4f" $utilization]] {
     puts "floorplan: $line"

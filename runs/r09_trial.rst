@@ -107,6 +107,67 @@ stage then routed the whole block again:
 One slew miss remains after the reroute, so the stage needs a second round
 before it can serve a release. Its leakage was not measured.
 
+Swaps with a check, on R08's routed design
+------------------------------------------
+
+The stage of commit edaf71d takes a swap back where the cell's setup slack
+falls under 10 ps, or where it drives, or feeds the driver of, a pin over its
+slew limit, and checks again until nothing goes back. On the same copy of
+R08's routed database (4 threads), after the same 6,065 swaps:
+
+::
+
+   eco: round 1 of the swap check, 19 cells restored to their flavour
+   eco: round 2 of the swap check, 0 cells restored to their flavour
+   eco: 5_3_eco_swapped setup_wns_slow_ps 12.7, setup_tns_ps 0.0, hold_wns_fast_ps -1.7, slew_violations 2, capacitance_violations 0
+
+The two slew misses and the hold figure are those of R08's routed design
+before any swap, which the repair then mends.
+
+Clock tree trials on R09's placement
+------------------------------------
+
+Each trial below ran the clock tree stage (6 threads) on R09's placed
+database, and some the global-route part of the routing stage after it. The
+first row is R09 itself.
+
+==================================== =========== =========== ============ ============
+Trial                                hold bufs   hold before setup after  design area
+                                     at the tree repair (ps) tree (ps)    after GRT
+==================================== =========== =========== ============ ============
+R09: gates hung directly on taps     1,448       -67.5       +5.7         16,250 um2
+gates hung through a buffer each     1,171       -59.2       +9.7         16,002 um2
+ and far tree buffers moved to the   1,426       -59.7       +19.7        not run
+ centre of their sinks
+ and small gated subtrees collapsed  1,252       -82.1       +7.9         15,934 um2
+==================================== =========== =========== ============ ============
+
+- Hung directly, a gate's pin and its wire of up to 100 um loaded taps high in
+  the register tree. The registers under them were clocked late: 87 flops
+  at 500 to 520 ps at SS and 124 at 480 to 500, and the hold misses before
+  repair included ``csr_bank/decode_data`` at -57.8 ps, whose capture leaf sat
+  74.7 ps behind its parent at FF. Through a buffer of its own at the tap's
+  driver, each gate loads its tap with one pin, and no flop was left over
+  500 ps. This is in the flow (commit edaf71d).
+- The tree builder left six buffers of one level in a column 55 to 91 um from
+  their leaves. Moving every buffer more than 25 um from the centre of its
+  sinks to that centre (51 moved, then 5) raised the mean register latency
+  from 408.5 to 423.2 ps and gave 1,426 hold buffers: rejected.
+- The tree builder gives every gated net a tree of its own with BUFx16f at
+  its root, five to nine buffers even for 32 registers. Driving subtrees of
+  at most 32 registers from the gate itself, and those of 33 to 72 from one
+  BUFx16f, collapsed 50 subtrees and took the clock buffers from 1,304 to
+  1,036 (293.8 to 209.1 um2). The design area after global route fell by
+  68 um2, but hold before repair at the tree fell to -82.1 ps, the hold
+  buffers there rose by 81, global route began at -71.5 ps of setup, and its
+  repair left hold at -4.1 ps. Not in the flow; the
+  release's area goal is not met without it (see R10).
+- ``repair_timing -recover_power 100`` after the global-route repair of the
+  second row had resized 3,553 cells when it was stopped, with setup going
+  from +22.2 to +16.7 ps and its area column at -0.0%: threshold swaps at
+  equal area. The
+  routed repair's swaps do the same work on extracted parasitics.
+
 Not run
 -------
 
