@@ -89,6 +89,38 @@ detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
+# Upsize every tree buffer whose sinks see more than 60 ps at the slow corner. Left to the routed
+# repair, the upsizes moved clock wires after hold was repaired: in run R10 five of them took hold at
+# FF from -2.6 to -15.6 ps. In the routing stage the new footprints stop the repair (EST-0104).
+set clock_next [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_R]
+set clock_upsized 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $clock_next $master]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [sta::time_ui_sta [get_property $pin slew_max]])}]
+        }
+    }
+    if {$worst > 60e-12} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $clock_next $master]]
+        incr clock_upsized
+        puts [format "cts: %s %s to %s, sink slew %.1f ps" [$inst getName] $master [dict get $clock_next $master] [expr {1e12 * $worst}]]
+    }
+}
+puts "cts: $clock_upsized tree buffers upsized"
+detailed_placement
+estimate_parasitics -placement
+
 # Give the slow-corner latency of a clock pin, in seconds
 proc slow_latency {pin} {
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]

@@ -6,38 +6,6 @@ read_constraints constraints/func.sdc
 set block [ord::get_db_block]
 set reports $build_dir/reports
 
-# Upsize every tree buffer whose sinks see more than 60 ps at the slow corner on the placement estimate.
-# Left to the routed repair, the upsizes moved clock wires after hold was repaired: in run R10 five of
-# them took hold at FF from -2.6 to -15.6 ps.
-set clock_next [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
-    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_R]
-estimate_parasitics -placement
-set clock_upsized 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![dict exists $clock_next $master]} {
-        continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            set worst [expr {max($worst, [sta::time_ui_sta [get_property $pin slew_max]])}]
-        }
-    }
-    if {$worst > 60e-12} {
-        $inst swapMaster [[ord::get_db] findMaster [dict get $clock_next $master]]
-        incr clock_upsized
-        puts [format "route: %s %s to %s, sink slew %.1f ps" [$inst getName] $master [dict get $clock_next $master] [expr {1e12 * $worst}]]
-    }
-}
-puts "route: $clock_upsized clock drivers upsized"
-detailed_placement
-
 # Reserve part of each layer's tracks, more on the crowded lower layers, so that the
 # detailed router finds room for pin access next to the macro channels
 set_global_routing_layer_adjustment M2 0.45
