@@ -167,7 +167,9 @@ are the testbench's plusargs (``+test=NAME``), as listed in the README.
        incremental global route, then extract and repair once more.
      - Open. An incremental stage routed 986 of 59,578 nets on R08's routed
        database and the detailed router ended with 2.08 million violations
-       and a crash, so the stage still routes the whole block.
+       and a crash. A hold round of 36 cells and 72 nets on R10's repaired
+       database stood at 1.9 million violations at 80% of the router's first
+       pass. The stage still routes the whole block (``runs/r10_outline.rst``).
    * - H2
      - Release 1.0 names a commit whose README and record describe run R05,
        and its release and record runs came from another database.

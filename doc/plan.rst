@@ -481,6 +481,11 @@ die                 215.136 x 136.080 um (29,276 um2)
 utilization         54.0% at the floorplan, 56.9% after placement (R02)
 =================== ======================================================
 
+The flow holds the core at these figures. The gated RTL of release 1.1
+synthesizes to 6,796.8 um2, so its starting utilization in the same core is
+53.1%. Sized again from that netlist, the core would shrink to 209.088 x
+130.680 um and move every pin (run R10).
+
 A change in cell area moves the outline at about 0.0037 um of width per um2
 of core. One engine more or less (about 420 um2 of cells, 780 um2 of core)
 moves the width by about 3 um and the height by about 2 um.

@@ -5,19 +5,21 @@ One row for each run that decided something. Slack and hold are at SS and
 FF in func mode, from the flow's own reports on extracted parasitics where
 the run was routed. The records beside this file give the causes and fixes.
 
-==== ======= ============================ ========== ======= ========= ======== ======== ===============
-Run  Commit  Stage reached                WNS (ps)   TNS     Hold (ps) Overflow DRC      Area
-==== ======= ============================ ========== ======= ========= ======== ======== ===============
-R01  95d9b74 synthesis, 8 engines         n/a        n/a     n/a       n/a      n/a      61,787 cells
-R02  13225eb placement, 6 engines         +57.9      0       n/a       n/a      n/a      7,043 um2 cells
-R03  13225eb routed, GDS, whole sign-off  +27.2      0       -2.2      0        0        8,260 um2 cells
-R04  4d7ea71 routed, GDS, whole sign-off  -33.5      -33.5   -0.3      0        0        8,408 um2 cells
-R05  04f5eb3 routed, GDS, whole sign-off  +17.0      0       -5.6      0        0        8,137 um2 cells
-R06  11b1477 routed, GDS, whole sign-off  -5.8       -5.8    -1.2      0        0        8,149 um2 cells
-R06E d8f4da4 R06 repaired, whole sign-off  +5.1       0       +0.2      0        0        8,150 um2 cells
-R08  0f11a11 make signoff, SIGNOFF PASS    +8.4       0       +2.3      0        0        8,169 um2 cells
-R09  6c8579c global route, trial         +16.0      0       +0.6      0        n/a      16,250 um2 design
-==== ======= ============================ ========== ======= ========= ======== ======== ===============
+==== ======= ================================== ========== ======= ========= ======== ======== ================
+Run  Commit  Stage reached                      WNS (ps)   TNS     Hold (ps) Overflow DRC      Area
+==== ======= ================================== ========== ======= ========= ======== ======== ================
+R01  95d9b74 synthesis, 8 engines               n/a        n/a     n/a       n/a      n/a      61,787 cells
+R02  13225eb placement, 6 engines               +57.9      0       n/a       n/a      n/a      7,043 um2 cells
+R03  13225eb routed, GDS, whole sign-off        +27.2      0       -2.2      0        0        8,260 um2 cells
+R04  4d7ea71 routed, GDS, whole sign-off        -33.5      -33.5   -0.3      0        0        8,408 um2 cells
+R05  04f5eb3 routed, GDS, whole sign-off        +17.0      0       -5.6      0        0        8,137 um2 cells
+R06  11b1477 routed, GDS, whole sign-off        -5.8       -5.8    -1.2      0        0        8,149 um2 cells
+R06E d8f4da4 R06 repaired, whole sign-off       +5.1       0       +0.2      0        0        8,150 um2 cells
+R08  0f11a11 make signoff, SIGNOFF PASS         +8.4       0       +2.3      0        0        8,169 um2 cells
+R09  6c8579c global route, trial                +16.0      0       +0.6      0        n/a      16,250 um2 design
+R10  eef2595 make signoff, stopped              +13.8      0       -15.6     0        0        7,923 um2 cells
+R11  74d2d11 make signoff, SIGNOFF FAIL         -10.4      -42.9   +0.9      0        0        7,922 um2 cells
+==== ======= ================================== ========== ======= ========= ======== ======== ================
 
 R02 and R03 were built from the working tree of the commit named, before the
 freeze. R04 is the frozen RTL of commit 461fb9b with the flow of commit
@@ -31,6 +33,14 @@ router's count and the kit deck's verdict, which passed in every routed run.
 R09's figures are the flow's global-route reports after repair, without
 extraction; its area is the placed design area with the macros, as the flow
 prints it.
+
+R10 stopped in the views on a pin table that the smaller die had moved, and
+its routed repair left hold at -15.6 ps; its figures are the flow's own on
+extracted parasitics, and its cell area is the final design area less the
+macros and tap cells.
+
+R11 was stopped twice as its routing stage began and continued from commits
+4507ad6 and 74d2d11 (see its record); its figures are sign-off's.
 
 ``signoff.csv`` beside this file holds the main figures of R06E as the
 ``signoff run --record`` of that run wrote them; the record check compares

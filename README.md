@@ -17,16 +17,18 @@ register file sit in the middle of the south half, the prediction queue
 copies west of them and the log macro in the south-west corner.
 
 **Status: release 1.0 is signed off (run R08). Release 1.1, which recovers
-power and area on the same outline, pins, macros and function, is in
-progress and not signed off: its clock gates and flow changes have not yet
-been through a layout and sign-off run.**
+power and area on the same outline, pins, macros and function, is not
+signed off: its candidate, run R11, gave SIGNOFF FAIL on setup (-10.4 ps at
+SS), on slew (four pins up to 322 ps) and on clock slew at TT (17 pins up
+to 96.6 ps). It met the power goal (44.2 mW) and missed the cell-area
+goal (7,921.6 um2).**
 
 ## Releases
 
 | Release | Design files built | First commit that describes it | Run | Verdict | Rebuild |
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 0f11a11 | dee847f | R08, `make signoff` of a clean checkout of 0f11a11, 6 threads, 3 h 18 min | SIGNOFF PASS, 28 passed; the lock check was not applicable in that checkout | `git checkout 0f11a11`, then `make signoff THREADS=6` beside the locked files |
-| 1.1 | not cut | | | | |
+| 1.1 | not cut; candidate 74d2d11 | | R11, `make signoff` at 12 threads, continued twice at the routing stage (`runs/r11_release.rst`) | SIGNOFF FAIL: slack, clocks, electrical, goals, record | `git checkout 74d2d11`, then `make signoff THREADS=12` beside the locked files |
 
 Release 1.0's own commit still carries the README and record of run R05, so
 dee847f is the first commit that describes it. `signoff run --release` and
@@ -64,14 +66,15 @@ commit holds that run's README, record and `runs/signoff.csv`.
 
 Release 1.1 adds three goals, held in the sign-off configuration (power and
 cell area) and in `make signoff` (hold buffers). Every item above must still
-pass. No 1.1 layout has been signed off yet, so the measured column is
-release 1.0's.
+pass. No 1.1 layout has been signed off yet, so the measured column above is
+release 1.0's; the column for 1.1 below is R11's, which failed sign-off.
 
 | Goal for 1.1 | Bound | Release 1.0 (R08) | 1.1 so far |
 | --- | --- | --- | --- |
-| power in the workload window | at most 50.7 mW | 56.4 mW | not measured |
-| cell area | at most 7,840 um2 | 8,169 um2 | synthesis 251.8 um2 below 1.0's |
-| hold buffers in the final netlist, `scripts/hold_classes.tcl` | at most 1,317 | 2,641 | 1,448 at the clock tree in trial R09, against 1,585 in R08 |
+| power in the workload window | at most 50.7 mW | 56.4 mW | 44.2 mW, met (R11, sign-off) |
+| cell area | at most 7,840 um2 | 8,169 um2 | 7,921.6 um2, missed (R11, sign-off; listed in `signoff/pending` with the attempts) |
+| hold buffers in the final netlist, `scripts/hold_classes.tcl` | at most 1,317 | 2,641 | 1,546, missed (R11 final database); 1,197 of them at the clock tree |
+| setup at SS / hold at FF | at least 0 | +8.4 / +2.3 ps | -10.4 / +0.9 ps (R11, sign-off) |
 
 Release 1.0's power by group, from `runs/r08_power.rst` (TT, workload
 window; every figure that includes a macro is an estimate, since the macros
@@ -176,18 +179,31 @@ does not measure, and each is shown failing once on a bad input.
 
 ## Open items
 
-- Release 1.1 is not through a layout. Trial R09 (`runs/r09_trial.rst`)
-  took the gated RTL and the new clock tree stage to global route only.
-  Its clock tree stage met setup (+5.7 ps) and missed hold by 2.1 ps before
-  global route, and functional hold buffers rose from 515 to 1,216 while
-  scan-shift ones fell from 1,017 to 153; the cause is not found.
+- Release 1.1 is not signed off. Its candidate, run R11
+  (`runs/r11_release.rst`), missed setup at SS by 10.4 ps after the routed
+  repair's reroute, on the synchronized core reset's fan-out into the
+  arbiter, and left four pins 1.6 to 2.0 ps over the 320 ps slew limit. The
+  next build needs a shorter reset fan-out and a second round of the routed
+  repair.
+- R11's sign-off also found 17 register clock pins in `shadow_model` over
+  the 60 ps clock-slew limit at TT (worst 96.6 ps on
+  `prediction_entry[54]`). Their driver was not traced. Its lock check was
+  not applicable, since the checkout had the locked files copied in but no
+  `../shared/lock` beside it, and `runs/signoff.csv` still holds R06E's
+  record, because no 1.1 run passed.
+- R11 is not one uninterrupted `make signoff`: it was stopped twice as its
+  routing stage began, and the checkout moved from 2407425 to 4507ad6 and
+  then to 74d2d11 (see its record). Run R10 before it stopped on a die that
+  the gated netlist had shrunk, and on hold after the routed repair
+  (`runs/r10_outline.rst`).
 - The routed repair still routes the whole block again (review finding H1).
   An incremental stage in the order that the closing notes give routed 986
   of 59,578 nets on R08's routed database, and the detailed router ended
-  with 2.08 million violations and a crash. The stage now swaps threshold
-  flavours by slack before its repair (6,065 cells on R08's routed design),
-  which keeps wires, and still reroutes everything when the repair adds a
-  cell.
+  with 2.08 million violations and a crash. A hold round of 72 nets on R10's
+  repaired database stood at 1.9 million violations at 80% of the router's
+  first pass. The stage swaps threshold flavours by slack before its repair,
+  which keeps wires (4,310 cells in R11), and still reroutes everything when
+  the repair adds a cell.
 - The hold-buffer goal cannot stand in `signoff/pending`: the locked list of
   open items takes only `dace_csg:` keys, while the requirements put an own
   script's miss under a key without a colon. `make signoff` runs the count
@@ -202,8 +218,8 @@ does not measure, and each is shown failing once on a bad input.
   synchronized core reset's fan-out of ten placement buffers into
   `csr_bank`; in R08 global route gave two of its nets 4.9 and 2.5 fF more
   wire (18.0 to 22.9 fF and 20.0 to 22.5 fF), which slowed the
-  `INVx4` between them from 34.9 to 55.8 ps. The reset fan-out was not
-  changed.
+  `INVx4` between them from 34.9 to 55.8 ps. The same fan-out sets R11's
+  setup miss.
 - The supply pins of the abstract are the M9 straps only (the M8 straps lie
   under them). The TT timing model and constraints are new in 1.1: `make
   views-liberty-typ` on R08's final database wrote them, with a `clk_core`
