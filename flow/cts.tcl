@@ -48,10 +48,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Build both trees from approved LVT buffers, with clock wires estimated on M5
+# Build both trees from approved LVT buffers, with clock wires estimated on M5. Leaf clusters
+# take up to 24 registers within 40 um: clustered by the buffers' load limit, the register tree
+# of run R11 had 573 leaves of about 8 registers and 650 buffers in all; on R11's placement these
+# settings gave 220 buffers, 100 um2 less cell area after the tree and as many hold buffers.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+    -repair_clock_nets -dont_use_dummy_load
 
 # Tell whether a clock net reaches its port through buffers alone, with no clock gate on the way
 proc ungated_from_port {net port} {
@@ -120,6 +124,119 @@ foreach inst [$block getInsts] {
 puts "cts: $clock_upsized tree buffers upsized"
 detailed_placement
 estimate_parasitics -placement
+
+# Give the worst slow-corner slew, in seconds, at the sinks of a net, and tell whether a register is among them
+proc sink_slew {net} {
+    set worst 0.0
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [sta::time_ui_sta [get_property $pin slew_max]])}]
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    return [list $worst $registers]
+}
+
+# Split a clock net between its driver and a copy of it: the sinks go to the nearer of the two
+# sinks farthest apart, and each buffer moves to the centre of its half. Both buffers hang on the
+# driver's input net, so the registers keep their level in the tree.
+set split_count 0
+proc split_clock_net {net} {
+    global block split_count
+    set driver [[$net getFirstOutput] getInst]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    if {[llength $sinks] < 2} {
+        return 0
+    }
+    set far -1
+    foreach first $sinks {
+        foreach second $sinks {
+            set d [expr {abs([lindex $first 1] - [lindex $second 1]) + abs([lindex $first 2] - [lindex $second 2])}]
+            if {$d > $far} {
+                set far $d
+                set seeds [list [lrange $first 1 2] [lrange $second 1 2]]
+            }
+        }
+    }
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set halves [list {} {}]
+        foreach sink $sinks {
+            lassign $sink iterm x y
+            set d0 [expr {abs($x - [lindex $seeds 0 0]) + abs($y - [lindex $seeds 0 1])}]
+            set d1 [expr {abs($x - [lindex $seeds 1 0]) + abs($y - [lindex $seeds 1 1])}]
+            lset halves [expr {$d1 < $d0}] [concat [lindex $halves [expr {$d1 < $d0}]] [list $sink]]
+        }
+        if {[llength [lindex $halves 0]] == 0 || [llength [lindex $halves 1]] == 0} {
+            return 0
+        }
+        set seeds {}
+        foreach half $halves {
+            set sx 0; set sy 0
+            foreach sink $half {
+                set sx [expr {$sx + [lindex $sink 1]}]
+                set sy [expr {$sy + [lindex $sink 2]}]
+            }
+            lappend seeds [list [expr {$sx / [llength $half]}] [expr {$sy / [llength $half]}]]
+        }
+    }
+    set name "clkbuf_split_$split_count"
+    incr split_count
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block "${name}_net"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach sink [lindex $halves 1] {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $driver setLocation {*}[lindex $seeds 0]
+    $copy setLocation {*}[lindex $seeds 1]
+    $copy setPlacementStatus PLACED
+    return 1
+}
+
+# Split the register clock nets whose sinks still see more than 50 ps at the slow corner once their
+# driver is upsized. The distance, not the drive, set those slews: in run R11 a BUFx24 clocked nine
+# registers up to 80 um away, and its sinks saw 96.6 ps at the typical corner after routing against
+# the 60 ps that the specification allows. On R11 the estimate at this stage read register clock nets
+# up to 10 ps under their routed slews at the slow corner (68.4 ps here, 78.1 ps routed).
+for {set round 1} {$round <= 3} {incr round} {
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [sink_slew $net] worst registers
+        if {$registers > 0 && $worst > 50e-12 && [split_clock_net $net]} {
+            puts [format "cts: clock net %s split in round %d, sink slew %.1f ps" [$net getName] $round [expr {1e12 * $worst}]]
+            incr split
+        }
+    }
+    if {$split == 0} {
+        break
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "cts: $split_count clock nets split"
 
 # Give the slow-corner latency of a clock pin, in seconds
 proc slow_latency {pin} {
@@ -297,6 +414,33 @@ foreach inst [$block getInsts] {
     puts [format "cts: %s moved from %.1f to %.1f ps on %s, subtree %.1f ps, %d registers" [$inst getName] \
         [expr {1e12 * $gate_latency}] [expr {1e12 * $best_latency}] [$best_net getName] [expr {1e12 * $insertion}] [llength $registers]]
 }
+
+# Clock the synchronized core reset's register 35 ps ahead of the mean, through a buffer of its own.
+# Its fan-out reaches every register with a synchronous reset through up to nine buffers, and in
+# run R11 it set the worst setup slack (-10.4 ps into the per-ID state of the arbiter, whose gated
+# clock came 45 ps early). The register also drives the valid outputs, so the 35 ps stay inside
+# the 55.5 ps that the specification allows between port registers.
+set reset_early 35e-12
+set reset_registers {}
+foreach inst [$block getInsts] {
+    if {[string match {core_reset_sync/q$*} [$inst getName]]} {
+        lappend reset_registers $inst
+    }
+}
+if {[llength $reset_registers] != 1} {
+    error "cts: expected one synchronized core reset register, found [llength $reset_registers]"
+}
+set reset_register [lindex $reset_registers 0]
+lassign [$reset_register getLocation] reset_x reset_y
+set target [expr {$register_mean - $reset_early - $hang_delay}]
+lassign [closest_tap $taps $reset_x $reset_y 60000 $target] best_net best_latency
+if {$best_net eq "NULL"} {
+    error "cts: no ungated tap within 60 um of [$reset_register getName]"
+}
+hang_on_tap [$reset_register findITerm CLK] $best_net
+global_connect
+puts [format "cts: %s from %s at %.1f ps, target %.1f ps" [$reset_register getName] [$best_net getName] \
+    [expr {1e12 * $best_latency}] [expr {1e12 * $target}]]
 
 # Measure every register's fast-corner latency on the tree as built, gates moved
 estimate_parasitics -placement

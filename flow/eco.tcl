@@ -312,10 +312,13 @@ foreach entry $clock_weak {
 }
 puts "eco: $clock_upsized clock drivers upsized"
 
-# Repair slew, capacitance, setup and hold on the extracted parasitics, with the scan enable free
+# Repair slew, capacitance, setup and hold on the extracted parasitics, with the scan enable free.
+# The whole-block reroute that follows moves slews and slack: in run R11 it left four pins 1.6 to
+# 2 ps over the 320 ps slew limit and took setup from -4.9 to -10.4 ps, so the repair keeps 5% of
+# the slew limit and 5 ps of setup in hand.
 unset_case_analysis [get_ports scan_en]
-repair_design
-repair_timing -setup -setup_margin 0 -verbose
+repair_design -slew_margin 5
+repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 2 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
