@@ -402,6 +402,29 @@ it needed 1,171 on the same placement, and the worst hold before repair rose
 from -67.5 to -59.2 ps. Moving the tree builder's far buffers to the centre of
 their sinks was also tried there, and gave 1,426: it is not in the flow.
 
+The tree builder clusters up to 24 registers within 40 um under each leaf
+buffer. Left to cluster by the buffers' load limit, it gave run R11's register
+tree 573 leaves of about eight registers and 650 buffers; on R11's placement
+the larger clusters gave 220 buffers and 100 um2 less cell area after the tree
+stage, with as many hold buffers there (1,226 against 1,197), though global
+route then added more (run R12).
+
+Once the tree is built and its buffers upsized, every register clock net
+whose sinks still see more than 50 ps at SS is split between its driver and
+a copy of it: the sinks go to the nearer of the two farthest apart, each
+buffer moves to the centre of its half, and both hang on the driver's input,
+so the registers keep their level. Distance, not drive, set those slews: in
+R11 a BUFx24 clocked nine registers up to 80 um away, and they saw 96.6 ps at
+TT after routing against the 60 ps limit. On R11 the tree stage's estimate
+read register clock nets up to 10 ps under their routed slews at SS.
+
+The synchronized core reset register (``core_reset_sync``) hangs on a tap of
+its own 35 ps ahead of the register mean. Its fan-out reaches every register
+with a synchronous reset through up to nine buffers, and in R11 it set the
+worst setup slack (-10.4 ps, into the arbiter's per-ID state, whose gated
+clock came 45 ps early). The register also drives the valid outputs, so the
+35 ps stay inside the 55.5 ps that the limits allow between port registers.
+
 ========= ============ ==================================================
 Chain     Clock        Scan ports
 ========= ============ ==================================================
@@ -413,6 +436,13 @@ Chains never mix clocks, so no lockup latch is needed. The ASAP7 scan flops
 (SDFH) have only an inverted output, so every link of a chain inverts, and
 the test program must know the position of each flop in its chain. The stitch
 step reports the order and length of every chain.
+
+``scan_en`` is constant in both sign-off modes, so only the slew limit binds
+its nets. The placement repair builds its fan-out tree from BUFx16f and BUFx24
+(176 of them, 62 um2 in run R11, most driving about 50 scan-enable pins); the
+placement stage then takes each to a BUFx8 of the same flavour, and back where a
+pin of its net would see more than 200 ps at SS. On R12's placement all 176
+went and the cell area fell by 31 um2.
 
 Approved cells
 --------------
@@ -716,7 +746,9 @@ Global route     15 ps   4 ps, 14 ps at macro inputs    15%       R06: extractio
                                                                   rose past 320 ps. R05: hold at the macro
                                                                   inputs fell 7.6 ps, against at most 2 ps at
                                                                   the registers
-Routed repair    0 ps    2 ps                           none      extracted parasitics, the kind sign-off uses
+Routed repair    5 ps    2 ps                           5%        extracted parasitics, the kind sign-off uses;
+                                                                  R11's whole-block reroute took 5.5 ps of
+                                                                  setup and left four pins 2 ps over 320 ps
 ================ ======= ============================== ========= ===========================================
 
 The 4 ps hold margin at global route covers R06's loss of 3 ps with 1 ps to
