@@ -208,11 +208,11 @@ proc split_clock_net {net} {
     return 1
 }
 
-# Split the register clock nets whose sinks still see more than 50 ps at the slow corner once their
+# Split the register clock nets whose sinks still see more than 40 ps at the slow corner once their
 # driver is upsized. The distance, not the drive, set those slews: in run R11 a BUFx24 clocked nine
 # registers up to 80 um away, and its sinks saw 96.6 ps at the typical corner after routing against
-# the 60 ps that the specification allows. On R11 the estimate at this stage read register clock nets
-# up to 10 ps under their routed slews at the slow corner (68.4 ps here, 78.1 ps routed).
+# the 60 ps that the specification allows. The estimate here reads low: a leaf of 24 registers in
+# run R12 read 43.9 ps at the slow corner here and 60.1 ps at the typical corner once routed.
 for {set round 1} {$round <= 3} {incr round} {
     set split 0
     foreach net [$block getNets] {
@@ -224,7 +224,7 @@ for {set round 1} {$round <= 3} {incr round} {
             continue
         }
         lassign [sink_slew $net] worst registers
-        if {$registers > 0 && $worst > 50e-12 && [split_clock_net $net]} {
+        if {$registers > 0 && $worst > 40e-12 && [split_clock_net $net]} {
             puts [format "cts: clock net %s split in round %d, sink slew %.1f ps" [$net getName] $round [expr {1e12 * $worst}]]
             incr split
         }

@@ -265,8 +265,9 @@ foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Upsize the driver of every clock net whose sinks see more than 70 ps at the slow corner, which
-# keeps the clock slew under the 60 ps that the specification sets at the typical corner
+# Upsize the driver of every clock net whose sinks see more than 60 ps at the slow corner, which
+# keeps the clock slew under the 60 ps that the specification sets at the typical corner. On R11's
+# extracted design the typical corner read 2.5 to 3 ps under the slow one on the worst clock nets.
 set clock_next [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
     BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R]
 set clock_upsized 0
@@ -282,7 +283,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set slew [clock_sink_slew $net]
-    if {$slew > 70e-12} {
+    if {$slew > 60e-12} {
         lappend clock_weak [list $inst $master $slew]
     }
 }
