@@ -19,6 +19,8 @@ R08  0f11a11 make signoff, SIGNOFF PASS         +8.4       0       +2.3      0  
 R09  6c8579c global route, trial                +16.0      0       +0.6      0        n/a      16,250 um2 design
 R10  eef2595 make signoff, stopped              +13.8      0       -15.6     0        0        7,923 um2 cells
 R11  74d2d11 make signoff, SIGNOFF FAIL         -10.4      -42.9   +0.9      0        0        7,922 um2 cells
+R12  75de2a4 make signoff, stopped at repair    -4.1       n/a     -5.2      0        0        7,854 um2 cells
+R13  4970f75 make signoff, stopped in routing   -7.8       -7.8    -0.9      0        n/a      7,800 um2 cells
 ==== ======= ================================== ========== ======= ========= ======== ======== ================
 
 R02 and R03 were built from the working tree of the commit named, before the
@@ -41,6 +43,12 @@ macros and tap cells.
 
 R11 was stopped twice as its routing stage began and continued from commits
 4507ad6 and 74d2d11 (see its record); its figures are sign-off's.
+
+R12 was stopped as its routed repair began and R13 in its routing stage (see
+``r12_trials.rst``). R12's figures are the flow's own on extracted parasitics
+before the routed repair; R13's are the flow's global-route reports after
+repair. Their areas are the standard-cell area without tap cells at those
+points.
 
 ``signoff.csv`` beside this file holds the main figures of R06E as the
 ``signoff run --record`` of that run wrote them; the record check compares
