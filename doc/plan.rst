@@ -410,13 +410,17 @@ stage, with as many hold buffers there (1,226 against 1,197), though global
 route then added more (run R12).
 
 Once the tree is built and its buffers upsized, every register clock net
-whose sinks still see more than 50 ps at SS is split between its driver and
+whose sinks still see more than 40 ps at SS is split between its driver and
 a copy of it: the sinks go to the nearer of the two farthest apart, each
 buffer moves to the centre of its half, and both hang on the driver's input,
 so the registers keep their level. Distance, not drive, set those slews: in
 R11 a BUFx24 clocked nine registers up to 80 um away, and they saw 96.6 ps at
-TT after routing against the 60 ps limit. On R11 the tree stage's estimate
-read register clock nets up to 10 ps under their routed slews at SS.
+TT after routing against the 60 ps limit. The tree stage's estimate reads
+low: a leaf of 24 registers in run R12 read 43.9 ps at SS there and 60.1 ps
+at TT once routed. The routed repair upsizes the driver of any clock net
+whose sinks see more than 60 ps at SS on extracted wires (run R14: four tree
+buffers, none of them on a leaf); in R14 the worst register clock pin read
+50.9 ps at TT.
 
 The synchronized core reset register (``core_reset_sync``) hangs on a tap of
 its own 35 ps ahead of the register mean. Its fan-out reaches every register

@@ -21,6 +21,7 @@ R10  eef2595 make signoff, stopped              +13.8      0       -15.6     0  
 R11  74d2d11 make signoff, SIGNOFF FAIL         -10.4      -42.9   +0.9      0        0        7,922 um2 cells
 R12  75de2a4 make signoff, stopped at repair    -4.1       n/a     -5.2      0        0        7,854 um2 cells
 R13  4970f75 make signoff, stopped in routing   -7.8       -7.8    -0.9      0        n/a      7,800 um2 cells
+R14  49ae751 make signoff, SIGNOFF FAIL         +10.9      0       -7.5      0        0        7,817 um2 cells
 ==== ======= ================================== ========== ======= ========= ======== ======== ================
 
 R02 and R03 were built from the working tree of the commit named, before the
@@ -49,6 +50,9 @@ R12 was stopped as its routed repair began and R13 in its routing stage (see
 before the routed repair; R13's are the flow's global-route reports after
 repair. Their areas are the standard-cell area without tap cells at those
 points.
+
+R14 is one uninterrupted ``make signoff`` of a clean clone of 49ae751 with
+the locked files beside it; its figures are sign-off's (see its record).
 
 ``signoff.csv`` beside this file holds the main figures of R06E as the
 ``signoff run --record`` of that run wrote them; the record check compares

@@ -18,17 +18,19 @@ copies west of them and the log macro in the south-west corner.
 
 **Status: release 1.0 is signed off (run R08). Release 1.1, which recovers
 power and area on the same outline, pins, macros and function, is not
-signed off: its candidate, run R11, gave SIGNOFF FAIL on setup (-10.4 ps at
-SS), on slew (four pins up to 322 ps) and on clock slew at TT (17 pins up
-to 96.6 ps). It met the power goal (44.2 mW) and missed the cell-area
-goal (7,921.6 um2).**
+signed off: its candidate, run R14 (one uninterrupted `make signoff` of
+commit 49ae751), gave SIGNOFF FAIL on hold at FF (-7.5 ps on five scan
+links), on a pending row whose goal it met, and on the record. It met the
+power goal (42.36 mW) and the cell-area goal (7,816.6 um2), and passed
+setup (+10.9 ps), slew and clock slew, which R11 had failed. The layout
+picture of R14 is `runs/r14_layout.png`.**
 
 ## Releases
 
 | Release | Design files built | First commit that describes it | Run | Verdict | Rebuild |
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 0f11a11 | dee847f | R08, `make signoff` of a clean checkout of 0f11a11, 6 threads, 3 h 18 min | SIGNOFF PASS, 28 passed; the lock check was not applicable in that checkout | `git checkout 0f11a11`, then `make signoff THREADS=6` beside the locked files |
-| 1.1 | not cut; candidate 74d2d11 | | R11, `make signoff` at 12 threads, continued twice at the routing stage (`runs/r11_release.rst`) | SIGNOFF FAIL: slack, clocks, electrical, goals, record | `git checkout 74d2d11`, then `make signoff THREADS=12` beside the locked files |
+| 1.1 | not cut; candidate 49ae751 | | R14, `make signoff` of a clean clone at 12 threads, 144 min, lock check passed (`runs/r14_release.rst`) | SIGNOFF FAIL: slack (hold), goals (a pending row left over), record | `git checkout 49ae751`, then `make signoff THREADS=12` beside the locked files |
 
 Release 1.0's own commit still carries the README and record of run R05, so
 dee847f is the first commit that describes it. `signoff run --release` and
@@ -67,14 +69,32 @@ commit holds that run's README, record and `runs/signoff.csv`.
 Release 1.1 adds three goals, held in the sign-off configuration (power and
 cell area) and in `make signoff` (hold buffers). Every item above must still
 pass. No 1.1 layout has been signed off yet, so the measured column above is
-release 1.0's; the column for 1.1 below is R11's, which failed sign-off.
+release 1.0's; the column for 1.1 below is R14's, which failed sign-off.
 
 | Goal for 1.1 | Bound | Release 1.0 (R08) | 1.1 so far |
 | --- | --- | --- | --- |
-| power in the workload window | at most 50.7 mW | 56.4 mW | 44.2 mW, met (R11, sign-off) |
-| cell area | at most 7,840 um2 | 8,169 um2 | 7,921.6 um2, missed (R11, sign-off; listed in `signoff/pending` with the attempts) |
-| hold buffers in the final netlist, `scripts/hold_classes.tcl` | at most 1,317 | 2,641 | 1,546, missed (R11 final database); 1,197 of them at the clock tree |
-| setup at SS / hold at FF | at least 0 | +8.4 / +2.3 ps | -10.4 / +0.9 ps (R11, sign-off) |
+| power in the workload window | at most 50.7 mW | 56.4 mW | 42.36 mW, met (R14, sign-off) |
+| cell area | at most 7,840 um2 | 8,169 um2 | 7,816.6 um2, met (R14, sign-off) |
+| hold buffers in the final netlist, `scripts/hold_classes.tcl` | at most 1,317 | 2,641 | 1,910, missed (R14 final database; R11 had 1,546) |
+| setup at SS / hold at FF | at least 0 | +8.4 / +2.3 ps | +10.9 / -7.5 ps (R14, sign-off) |
+| clock slew at TT | at most 60 ps | 25 ps | 50.9 ps (R14, sign-off) |
+
+Sign-off's own power groups, release 1.0 (R08) against the 1.1 candidate
+(R14), TT, workload window (estimates wherever a macro counts):
+
+| Group | R08 (mW) | R14 (mW) |
+| --- | --- | --- |
+| macros, Liberty and the limits' figures | 35.64 | 26.83 |
+| registers | 9.37 | 7.26 |
+| clock network | 6.83 | 4.18 |
+| combinational logic | 4.56 | 4.09 |
+| leakage | 1.09 | 1.07 |
+| total | 56.39 | 42.36 |
+
+Cell area by kind, from placement to the final netlist: R11 grew 425.9 um2
+after placement, 305 um2 of it in the clock trees; R14's clock trees take
+about 256 um2 and its scan-enable tree 31 um2 less than R11's
+(`runs/r12_trials.rst`, `runs/r14_release.rst`).
 
 Release 1.0's power by group, from `runs/r08_power.rst` (TT, workload
 window; every figure that includes a macro is an estimate, since the macros
@@ -179,51 +199,40 @@ does not measure, and each is shown failing once on a bad input.
 
 ## Open items
 
-- Release 1.1 is not signed off. Its candidate, run R11
-  (`runs/r11_release.rst`), missed setup at SS by 10.4 ps after the routed
-  repair's reroute, on the synchronized core reset's fan-out into the
-  arbiter, and left four pins 1.6 to 2.0 ps over the 320 ps slew limit. The
-  next build needs a shorter reset fan-out and a second round of the routed
-  repair.
-- R11's sign-off also found 17 register clock pins in `shadow_model` over
-  the 60 ps clock-slew limit at TT (worst 96.6 ps on
-  `prediction_entry[54]`). Their driver was not traced. Its lock check was
-  not applicable, since the checkout had the locked files copied in but no
-  `../shared/lock` beside it, and `runs/signoff.csv` still holds R06E's
-  record, because no 1.1 run passed.
-- R11 is not one uninterrupted `make signoff`: it was stopped twice as its
-  routing stage began, and the checkout moved from 2407425 to 4507ad6 and
-  then to 74d2d11 (see its record). Run R10 before it stopped on a die that
-  the gated netlist had shrunk, and on hold after the routed repair
-  (`runs/r10_outline.rst`).
+- Release 1.1 is not signed off. Its candidate, run R14
+  (`runs/r14_release.rst`), missed hold at FF by 7.5 ps on five scan links
+  from flop to flop. The routed repair upsized a tree buffer above both
+  leaves of the worst one after its wires were extracted, repaired hold,
+  and then routed the whole block again; it has no second round. A second
+  round on R14's repaired database was run as a trial (see its record).
+- `--record` and `--release` were not run on R14, since it failed, so
+  `runs/signoff.csv` still holds R06E's record and R14's record check
+  failed on the figures that 1.1 moves on purpose (area, power,
+  synthesized cells, wire length). The cell-area row of `signoff/pending`
+  is removed, since R14 met the goal; the list is now empty.
+- Hold buffers in the final netlist: 1,910 in R14 against the goal of
+  1,317, more than R11's 1,546. The leaf clusters of 24 registers that met
+  the area goal made global route add 551 hold buffers where R11 added 324.
+  The count cannot stand in `signoff/pending`: the locked list of open items
+  takes only `dace_csg:` keys, while the requirements put an own script's
+  miss under a key without a colon. `make signoff` runs the count after the
+  sign-off and fails on a miss.
 - The routed repair still routes the whole block again (review finding H1).
   An incremental stage in the order that the closing notes give routed 986
   of 59,578 nets on R08's routed database, and the detailed router ended
   with 2.08 million violations and a crash. A hold round of 72 nets on R10's
   repaired database stood at 1.9 million violations at 80% of the router's
-  first pass. The stage swaps threshold flavours by slack before its repair,
-  which keeps wires (4,310 cells in R11), and still reroutes everything when
-  the repair adds a cell.
-- The hold-buffer goal cannot stand in `signoff/pending`: the locked list of
-  open items takes only `dace_csg:` keys, while the requirements put an own
-  script's miss under a key without a colon. `make signoff` runs the count
-  after the sign-off and fails on a miss.
-- A new mutant survives in `req_arbiter` (the reset of one ID group's age
-  bits inverted): the bench never times out an ID of that group. The bench
-  is locked at release 1.0's, so no test was added. Mutant survivor 100
-  (bit 25 of the hit counter) still needs 2^25 hits, beyond the bench's
-  40-second budget.
-- The global-route slack before repair fell from -36.8 ps in R05 to
-  -65.4 ps in R06 and R08 on the same clock tree. Both worst paths are the
-  synchronized core reset's fan-out of ten placement buffers into
-  `csr_bank`; in R08 global route gave two of its nets 4.9 and 2.5 fF more
-  wire (18.0 to 22.9 fF and 20.0 to 22.5 fF), which slowed the
-  `INVx4` between them from 34.9 to 55.8 ps. The same fan-out sets R11's
-  setup miss.
+  first pass.
+- A mutant survives in `req_arbiter` (the synchronized reset inverted in the
+  logic of one ID group's age bits): the bench never times out an ID of
+  that group. The bench is locked at release 1.0's, so no test was added.
+  Mutant survivor 101 (bit 25 of the hit counter) still needs 2^25 hits,
+  beyond the bench's 40-second budget.
+- The tree stage's placement estimate reads clock slews low on large
+  leaves (43.9 ps at SS estimated, 60.1 ps at TT routed, in R12); the split
+  threshold of 40 ps carries that error as margin.
 - The supply pins of the abstract are the M9 straps only (the M8 straps lie
-  under them). The TT timing model and constraints are new in 1.1: `make
-  views-liberty-typ` on R08's final database wrote them, with a `clk_core`
-  latency of 227.8 ps early and 262.6 ps late in `func`.
-- The engine count places about 17% above the 50,000 estimate even at 6
-  engines; the plan gives the synthesized size by unit and the corrected
-  planned size.
+  under them).
+- The engine count places about 11% above the 50,000 estimate even at 6
+  engines (55,345 placed cells in R14); the plan gives the synthesized size
+  by unit and the corrected planned size.
