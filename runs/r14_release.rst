@@ -122,5 +122,28 @@ Not done
 --------
 
 - ``--record`` and ``--release`` were not run on R14, since it failed.
-- A second round of the routed repair on R14's repaired database was started
-  as a trial beside the sign-off; see the end of this record.
+- A second round of the routed repair on R14's repaired database was run as
+  a trial beside the sign-off (below); it is not in the flow yet.
+
+Trial: a second round of the routed repair
+------------------------------------------
+
+The routed repair stage (``flow/eco.tcl`` of 49ae751, 6 threads) ran again
+with R14's repaired database as its input, in a build folder of its own. On
+the extracted wires it found setup +10.9 ps and hold -7.5 ps, kept 210 more
+flavour swaps, upsized no clock driver, added 10 cells (20 nets changed),
+and routed the whole block again (0 router violations):
+
+==================================== ===============
+Figure                               second round
+==================================== ===============
+before it, setup / hold              +10.9 / -7.5 ps
+after the reroute, setup / hold      +8.2 / +1.0 ps
+slew misses after it                 0
+==================================== ===============
+
+These are the flow's figures on its own extraction, which on R14's final
+database equalled sign-off's to the last digit (+10.9 / -7.5 ps). The trial
+was not taken through the final stage or sign-off. A flow whose routed repair
+runs a second round when a miss remains after the reroute, as review finding
+H1 asks, would have closed R14.

@@ -204,7 +204,9 @@ does not measure, and each is shown failing once on a bad input.
   from flop to flop. The routed repair upsized a tree buffer above both
   leaves of the worst one after its wires were extracted, repaired hold,
   and then routed the whole block again; it has no second round. A second
-  round on R14's repaired database was run as a trial (see its record).
+  round on R14's repaired database, run as a trial, ended at +8.2 ps setup
+  and +1.0 ps hold with no slew miss on the flow's extraction (see its
+  record); the flow does not run it yet, and no sign-off was run on it.
 - `--record` and `--release` were not run on R14, since it failed, so
   `runs/signoff.csv` still holds R06E's record and R14's record check
   failed on the figures that 1.1 moves on purpose (area, power,
