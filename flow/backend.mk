@@ -19,9 +19,11 @@ cts: place
 route: cts
 	$(call stage,5_route,flow/route.tcl $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/dont_use.txt $(FLOW_BUILD)/4_cts.odb,$(BACKEND_RUN) flow/route.tcl)
 
-# Repair of the last misses on the extracted routed design, with the changed nets routed again
+# Repair of the last misses on the extracted routed design, with the changed nets routed again, in two
+# rounds: the second repairs what the first round's reroute left, and keeps the design when nothing misses
 eco: route
-	$(call stage,5_eco,flow/eco.tcl $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/dont_use.txt $(FLOW_BUILD)/5_route.odb,$(BACKEND_RUN) flow/eco.tcl)
+	$(call stage,5_eco_1,flow/eco.tcl $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/dont_use.txt $(FLOW_BUILD)/5_route.odb,ECO_ROUND=1 $(BACKEND_RUN) flow/eco.tcl)
+	$(call stage,5_eco,flow/eco.tcl $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/dont_use.txt $(FLOW_BUILD)/5_eco_1.odb,ECO_ROUND=2 $(BACKEND_RUN) flow/eco.tcl)
 
 # Take the final views from the routed repair, or from the routed design with ROUTED_REPAIR=0
 ROUTED_REPAIR ?= 1

@@ -1,6 +1,22 @@
-# Dace-CSG routed repair
+# Dace-CSG routed repair, one round. Round 1 repairs the routed design (5_route.odb) into 5_eco_1.odb;
+# round 2 runs the same repair on round 1's result into 5_eco.odb, and keeps it as it is when nothing
+# misses. A second round is needed because the reroute of round 1 moves slack: on run R14 round 1 left
+# hold at -7.5 ps at the fast corner, and a second round on its database gave +1.0 ps.
 source flow/setup.tcl
-open_stage $build_dir/5_route.odb
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+    set eco_source $build_dir/5_route.odb
+    set eco_result $build_dir/5_eco_1.odb
+    set eco_tag 5_3_eco
+} elseif {$eco_round == 2} {
+    set eco_source $build_dir/5_eco_1.odb
+    set eco_result $build_dir/5_eco.odb
+    set eco_tag 5_4_eco
+} else {
+    error "eco: round $eco_round is not 1 or 2"
+}
+puts "eco: round $eco_round, $eco_source to $eco_result"
+open_stage $eco_source
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set block [ord::get_db_block]
@@ -9,11 +25,11 @@ set reports $build_dir/reports
 # Extract the routed parasitics, one rule set for both corners
 define_process_corner -ext_model_index 0 X
 proc extract_routed {tag} {
-    global platform build_dir
+    global platform build_dir eco_tag
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build_dir/5_eco_$tag.spef
+    write_spef $build_dir/${eco_tag}_$tag.spef
     foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/5_eco_$tag.spef
+        read_spef -corner $corner $build_dir/${eco_tag}_$tag.spef
     }
 }
 
@@ -33,9 +49,9 @@ proc clock_sink_slew {net} {
 # Route the changed nets in detail. The router can stop on a net that the repair never touched
 # (a broken connection or a pin without access); its wires are then removed and the routing run again.
 proc route_changes {} {
-    global reports block
+    global reports block eco_tag
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        if {![catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+        if {![catch {detailed_route -output_drc $reports/${eco_tag}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
             return
         }
         if {![regexp {net ([^ ,]+)} $message -> name] || [set net [$block findNet $name]] eq "NULL" || [$net getWire] eq "NULL"} {
@@ -96,8 +112,8 @@ proc gcell_box {xs ys die x0 y0 x1 y1} {
 
 # Measure the routed design
 extract_routed before
-report_slacks eco 5_3_eco_before
-report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_before_electrical.txt
+report_slacks eco ${eco_tag}_before
+report_check_types -max_slew -max_capacitance -violators > $reports/${eco_tag}_before_electrical.txt
 
 # Name a cell's family and its threshold flavour
 proc cell_family {master} {
@@ -159,9 +175,9 @@ proc slew_violators {} {
     if {$count == 0} {
         return $pins
     }
-    global reports
-    report_check_types -max_slew -violators > $reports/5_3_eco_swap_slew.txt
-    set handle [open $reports/5_3_eco_swap_slew.txt]
+    global reports eco_tag
+    report_check_types -max_slew -violators > $reports/${eco_tag}_swap_slew.txt
+    set handle [open $reports/${eco_tag}_swap_slew.txt]
     set text [read $handle]
     close $handle
     foreach line [split $text "\n"] {
@@ -255,7 +271,7 @@ proc swap_flavours {} {
 
 # Swap flavours for leakage before any repair. A swap keeps the cell's footprint and pins, so its wires stay.
 set swapped [swap_flavours]
-report_slacks eco 5_3_eco_swapped
+report_slacks eco ${eco_tag}_swapped
 
 # Record every cell but the fillers, and its place, before the repair
 foreach inst [$block getInsts] {
@@ -292,12 +308,12 @@ foreach inst [$block getInsts] {
 set missing [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [sta::worst_slack_scene [sta::find_scene fast] min] < 0
     || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 || [llength $clock_weak] > 0}]
 if {!$missing} {
-    set change_report [open $reports/5_3_eco_changes.txt w]
+    set change_report [open $reports/${eco_tag}_changes.txt w]
     puts $change_report "swapped $swapped\nadded 0\nresized 0\nmoved 0\nremoved 0\nclock_drivers_upsized 0\nnets_rerouted 0"
     close $change_report
     puts "eco: nothing misses on the routed design, whose wires are kept"
-    write_db $build_dir/5_eco.odb
-    report_slacks eco 5_3_eco_after
+    write_db $eco_result
+    report_slacks eco ${eco_tag}_after
     exit
 }
 
@@ -381,7 +397,7 @@ foreach net [$block getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-set change_report [open $reports/5_3_eco_changes.txt w]
+set change_report [open $reports/${eco_tag}_changes.txt w]
 puts $change_report "swapped $swapped"
 puts $change_report "added $added"
 puts $change_report "resized $resized"
@@ -390,24 +406,24 @@ puts $change_report "removed $removed"
 puts $change_report "clock_drivers_upsized $clock_upsized"
 puts $change_report "nets_rerouted [array size touched_net]"
 close $change_report
-puts "eco: [string map {"\n" ", "} [string trim [exec cat $reports/5_3_eco_changes.txt]]]"
+puts "eco: [string map {"\n" ", "} [string trim [exec cat $reports/${eco_tag}_changes.txt]]]"
 
 # Route the changed nets again, and repair antennas once more if the new wires break the rule
 route_changes
 if {[repair_antennas]} {
     route_changes
 }
-check_antennas -report_file $reports/5_3_eco_antennas.txt
+check_antennas -report_file $reports/${eco_tag}_antennas.txt
 
 # Fill the row gaps again, connect every supply pin and save the repaired design
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 check_supplies
-write_db $build_dir/5_eco.odb
+write_db $eco_result
 
 # Measure the repaired design
 extract_routed after
-report_slacks eco 5_3_eco_after
-report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_after_electrical.txt
-report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_3_eco_setup.txt
-report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_3_eco_hold.txt
+report_slacks eco ${eco_tag}_after
+report_check_types -max_slew -max_capacitance -violators > $reports/${eco_tag}_after_electrical.txt
+report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${eco_tag}_setup.txt
+report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${eco_tag}_hold.txt
