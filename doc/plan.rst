@@ -762,6 +762,14 @@ spare, and the 10 ps added at the macro inputs covers R05's extra loss of
 against +12.9 ps before the repair, so the repair's own result is not what
 sign-off reads until the route is incremental.
 
+The routed repair therefore runs in two rounds. The second round extracts
+the first round's rerouted design again and, when setup, hold, slew or a
+clock driver still misses, repairs and routes once more; when nothing misses
+it keeps the wires and only swaps flavours. In R14 the single round left
+hold at -7.5 ps at FF on five scan links; the same repair run once more on
+R14's repaired database gave +8.2 ps setup and +1.0 ps hold with no slew
+miss, on the flow's extraction, which equalled sign-off's on R14.
+
 The routed repair first swaps cells to the next higher threshold flavour
 (SLVT to LVT, LVT to RVT) in three passes, at setup slacks of 400, 250 and
 150 ps, leaving clock drivers alone. Cells on one path can spend the same

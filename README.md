@@ -134,7 +134,7 @@ test command. It prints one line per step and closes with `N passed, N failed`.
 | `make place` | approved cells, synthesis, floorplan, pins, power grid, placement, scan, detailed placement |
 | `make route` | clock tree, global routing with repair, antennas, detailed routing and fill |
 | `make final` | database, netlist, DEF, GDS and picture of the repaired design (`ROUTED_REPAIR=0` takes the routed design) |
-| `make eco` | the routed repair on extracted parasitics (clock drivers, slew, setup, hold), which keeps the routed design when nothing misses and otherwise routes the whole design again on its guides |
+| `make eco` | the routed repair on extracted parasitics (clock drivers, slew, setup, hold) in two rounds; each keeps the routed design when nothing misses and otherwise routes the whole design again on its guides |
 | `make views` | LEF, SS, FF and TT timing models, netlists, SPEF, standalone SDC, pin table and cell list of the final database |
 | `make signoff` | everything from a clean checkout to GDS, the own checks on the final netlist, the views, and the whole `signoff run`, which stops make on SIGNOFF FAIL |
 | `make release` | the release bars of `signoff run --release` on the final database |
