@@ -3,16 +3,16 @@ dace_csg,bench_model_maccess_per_s,450
 dace_csg,bench_west_east_cycles,5
 dace_csg,bench_workload_window_end_ns,25822
 dace_csg,bench_workload_window_start_ns,16815
-dace_csg,cell_area_um2,8149.99
+dace_csg,cell_area_um2,7817.31
 dace_csg,core_area_um2,27777.1
 dace_csg,die_area_um2,29275.7
 dace_csg,excepted_endpoints,348
 dace_csg,exceptions,14
-dace_csg,hold_slack_ns,0.000172
+dace_csg,hold_slack_ns,0.001022
 dace_csg,max_delays_ns,11.111
 dace_csg,period_ns,1.111
-dace_csg,power_mw,56.3811
-dace_csg,setup_slack_ns,0.005074
-dace_csg,synth_cells,55439
-dace_csg,timed_endpoints,37890
-dace_csg,wire_length_um,532206
+dace_csg,power_mw,42.3548
+dace_csg,setup_slack_ns,0.008155
+dace_csg,synth_cells,52989
+dace_csg,timed_endpoints,37942
+dace_csg,wire_length_um,509689
