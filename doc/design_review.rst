@@ -201,4 +201,8 @@ are the testbench's plusargs (``+test=NAME``), as listed in the README.
      - medium
      - The margins stay in the flow and are derived in the plan. With H1's
        incremental route the repair's result would be what sign-off reads.
-     - Open with H1
+     - Partly. The routed repair runs a second round on the first round's
+       rerouted and extracted design; in run R15 the first round left hold
+       at -7.5 ps at FF and the second ended at +8.2 ps setup and +1.0 ps
+       hold, the figures sign-off then read (``runs/r15_release.rst``). Each
+       round still routes the whole block (H1).

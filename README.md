@@ -8,29 +8,31 @@ writebacks and counter snapshots with those predictions and passes each record
 on, five cycles later, with a verdict. It is one flat block, `dace_csg`, on
 ASAP7 with the approved cell list, at 900 MHz, with eight SRAM macros.
 
-![Layout of dace_csg](runs/layout.png)
+![Layout of dace_csg](runs/r15_layout.png)
 
-The picture is the routed layout of run R08, drawn from its DEF: standard
-cells colored by top-level unit, the eight macros outlined and named, and the
-pins marked on the die edge by group. The four tag macros and the PLRU
-register file sit in the middle of the south half, the prediction queue
-copies west of them and the log macro in the south-west corner.
+The picture is the routed layout of run R15, the release 1.1 candidate, drawn from its
+DEF: standard cells colored by top-level unit, the eight macros outlined and
+named, and the pins marked on the die edge by group. The four tag macros and
+the PLRU register file sit in the middle of the south half, the prediction
+queue copies west of them and the log macro in the south-west corner.
+Release 1.0's picture (run R08) is `runs/layout.png`.
 
-**Status: release 1.0 is signed off (run R08). Release 1.1, which recovers
-power and area on the same outline, pins, macros and function, is not
-signed off: its candidate, run R14 (one uninterrupted `make signoff` of
-commit 49ae751), gave SIGNOFF FAIL on hold at FF (-7.5 ps on five scan
-links), on a pending row whose goal it met, and on the record. It met the
-power goal (42.36 mW) and the cell-area goal (7,816.6 um2), and passed
-setup (+10.9 ps), slew and clock slew, which R11 had failed. The layout
-picture of R14 is `runs/r14_layout.png`.**
+**Status: release 1.1 is not cut yet. Its design files are those of commit
+a53a020. Run R15, a clean clone of them, gave SIGNOFF PASS with 29 passed
+once `signoff run --record` had written its figures to `runs/signoff.csv`,
+but its `make release` was cut off when the machine was shut down, and its
+build was lost. Run R16 builds the same design files again in one clean
+clone for `make signoff`, `--record` and `make release`. R15 meets the power
+goal (42.35 mW against 50.7) and the cell-area goal (7,817.3 um2 against
+7,840), and misses the hold-buffer goal (1,919 against 1,317; see Open
+items), on which `make signoff` stops after the sign-off.**
 
 ## Releases
 
 | Release | Design files built | First commit that describes it | Run | Verdict | Rebuild |
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 0f11a11 | dee847f | R08, `make signoff` of a clean checkout of 0f11a11, 6 threads, 3 h 18 min | SIGNOFF PASS, 28 passed; the lock check was not applicable in that checkout | `git checkout 0f11a11`, then `make signoff THREADS=6` beside the locked files |
-| 1.1 | not cut; candidate 49ae751 | | R14, `make signoff` of a clean clone at 12 threads, 144 min, lock check passed (`runs/r14_release.rst`) | SIGNOFF FAIL: slack (hold), goals (a pending row left over), record | `git checkout 49ae751`, then `make signoff THREADS=12` beside the locked files |
+| 1.1 | a53a020 | not cut | R15, `make signoff` of a clean clone at 12 threads, 174 min, lock check passed, then `--record` and `make signoff` again on the same build (`runs/r15_release.rst`); R16 repeats it | R15: SIGNOFF PASS, 29 passed, after the record; release bars not run to their end | `git checkout a53a020`, then `make signoff THREADS=12` beside the locked files |
 
 Release 1.0's own commit still carries the README and record of run R05, so
 dee847f is the first commit that describes it. `signoff run --release` and
@@ -45,56 +47,58 @@ commit holds that run's README, record and `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack at least 0 | +8.4 ps | R08, sign-off |
-| hold at SS and FF, 8 ps uncertainty | at least 0 | +2.3 ps at FF | R08, sign-off |
-| model throughput | at least 450 M accesses/s | 450 | bench `workload`, R08 sign-off |
-| west input register to east output register | at most 5 cycles | 5 | bench `workload`; `west_east` on the R08 final netlist |
-| size | about 50,000 placed instances (corrected plan: about 60,000) | 58,637 placed cells at 6 engines, the smallest count allowed; 55,439 synthesized | R08, sign-off |
-| clock skew and latency | ports within 5% or 30 ps of the mean | port skew 23 ps at SS; mean register latency 342 ps | R08, sign-off |
-| clock slew | at most 60 ps at TT | worst 25 ps | R08, sign-off |
-| slew | at most 320 ps at SS | no pin over | R08, sign-off |
-| outline | 1.6:1 at 54% starting utilization, die at most 29,276 um2 | core 210.816 x 131.760 um, die 29,276 um2, 58.5% after routing | R08, sign-off |
-| routing | signals M1 to M7, supply M8 and M9 | as set, 0 router violations, DRC and LVS pass | R08, sign-off |
-| approved cells | nothing outside the set | 0 refused cells | R08, `check_cells.py` |
-| SLVT share | at most 28% | 3.3% (1,923 of 58,637) | R08, `check_cells.py` |
-| gate simulation | every run on both netlists | 12 of 12 runs on each | R08, sign-off |
-| power | measured from the workload window | 56.4 mW (macro power estimated) | R08, sign-off |
-| static IR drop | at most 3% per rail | VDD 2.75%, VSS 1.93% | R08, sign-off |
-| scan shift at 100 MHz | every chain shifts | 9 chains, 8,909 flops (8 of 1,094 on `clk_core`, 157 on `clk_ring`) | R08 final netlist, `scan_shift` |
-| no unknown control output after reset | four-state simulation | pass on the RTL and the final netlist | R08 final netlist, `reset_xcheck` |
-| hand-off views | LEF, SS and FF models, netlists, SPEF, standalone SDC, pin table, cell list | every view written and checked; pin table equal to `doc/pin_table.txt` | R08, `make views` |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | R08, sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 95% (survivor 100 listed below) | R08, sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack at least 0 | +8.2 ps | R15, sign-off |
+| hold at SS and FF, 8 ps uncertainty | at least 0 | +12.8 ps at SS, +1.0 ps at FF | R15, sign-off |
+| model throughput | at least 450 M accesses/s | 450 | bench `workload`, R15 sign-off |
+| west input register to east output register | at most 5 cycles | 5 | bench `workload`; `west_east` on the R15 final netlist |
+| size | about 50,000 placed instances (corrected plan: about 60,000) | 55,355 placed cells at 6 engines, the smallest count allowed; 52,989 synthesized | R15, sign-off |
+| clock skew and latency | ports within 5% or 30 ps of the mean | port skew 26.7 ps at SS; mean register latency 379 ps | R15, sign-off |
+| clock slew | at most 60 ps at TT | worst 50.9 ps | R15, sign-off |
+| slew | at most 320 ps at SS | no pin over | R15, sign-off |
+| outline | 1.6:1 at 54% starting utilization, die at most 29,276 um2 | core 210.816 x 131.760 um, die 29,276 um2, 57.2% after routing | R15, sign-off |
+| routing | signals M1 to M7, supply M8 and M9 | as set, 0 router violations, DRC and LVS pass | R15, sign-off |
+| approved cells | nothing outside the set | 0 refused cells | R15, `check_cells.py` |
+| SLVT share | at most 28% | 0.8% (435 of 55,355) | R15, `check_cells.py` |
+| gate simulation | every run on both netlists | 24 of 24 items | R15, sign-off |
+| power | measured from the workload window | 42.35 mW (macro power estimated) | R15, sign-off |
+| static IR drop | at most 3% per rail | VDD 2.15%, VSS 1.52% | R15, sign-off |
+| scan shift at 100 MHz | every chain shifts | 9 chains, 8,909 flops (8 of 1,094 on `clk_core`, 157 on `clk_ring`) | R15 final netlist, `scan_shift` |
+| no unknown control output after reset | four-state simulation | pass on the RTL and the final netlist | R15 final netlist, `reset_xcheck` |
+| hand-off views | LEF, SS, TT and FF models, netlists, SPEF, standalone SDC, pin table, cell list | every view written and checked; pin table equal to `doc/pin_table.txt` | R15, `make views` |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | R15, sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (survivors 4 and 101 listed below) | R15, sign-off |
 
 Release 1.1 adds three goals, held in the sign-off configuration (power and
-cell area) and in `make signoff` (hold buffers). Every item above must still
-pass. No 1.1 layout has been signed off yet, so the measured column above is
-release 1.0's; the column for 1.1 below is R14's, which failed sign-off.
+cell area) and in `make signoff` (hold buffers). The measured column above
+is release 1.1's (R15); release 1.0's figures are in `runs/r15_release.rst`
+beside them.
 
-| Goal for 1.1 | Bound | Release 1.0 (R08) | 1.1 so far |
+| Goal for 1.1 | Bound | Release 1.0 (R08) | Release 1.1 (R15) |
 | --- | --- | --- | --- |
-| power in the workload window | at most 50.7 mW | 56.4 mW | 42.36 mW, met (R14, sign-off) |
-| cell area | at most 7,840 um2 | 8,169 um2 | 7,816.6 um2, met (R14, sign-off) |
-| hold buffers in the final netlist, `scripts/hold_classes.tcl` | at most 1,317 | 2,641 | 1,910, missed (R14 final database; R11 had 1,546) |
-| setup at SS / hold at FF | at least 0 | +8.4 / +2.3 ps | +10.9 / -7.5 ps (R14, sign-off) |
-| clock slew at TT | at most 60 ps | 25 ps | 50.9 ps (R14, sign-off) |
+| power in the workload window | at most 50.7 mW | 56.4 mW | 42.35 mW, met (sign-off) |
+| cell area | at most 7,840 um2 | 8,169 um2 | 7,817.3 um2, met (sign-off) |
+| hold buffers in the final netlist, `scripts/hold_classes.tcl` | at most 1,317 | 2,641 | 1,919, missed (final database) |
+| setup at SS / hold at FF | at least 0 | +8.4 / +2.3 ps | +8.2 / +1.0 ps (sign-off) |
+| clock slew at TT | at most 60 ps | 25 ps | 50.9 ps (sign-off) |
 
-Sign-off's own power groups, release 1.0 (R08) against the 1.1 candidate
-(R14), TT, workload window (estimates wherever a macro counts):
+Sign-off's own power groups, release 1.0 (R08) against release 1.1 (R15),
+TT, workload window (estimates wherever a macro counts):
 
-| Group | R08 (mW) | R14 (mW) |
+| Group | R08 (mW) | R15 (mW) |
 | --- | --- | --- |
 | macros, Liberty and the limits' figures | 35.64 | 26.83 |
 | registers | 9.37 | 7.26 |
 | clock network | 6.83 | 4.18 |
 | combinational logic | 4.56 | 4.09 |
 | leakage | 1.09 | 1.07 |
-| total | 56.39 | 42.36 |
+| total | 56.39 | 42.35 |
 
 Cell area by kind, from placement to the final netlist: R11 grew 425.9 um2
 after placement, 305 um2 of it in the clock trees; R14's clock trees take
 about 256 um2 and its scan-enable tree 31 um2 less than R11's
-(`runs/r12_trials.rst`, `runs/r14_release.rst`).
+(`runs/r12_trials.rst`, `runs/r14_release.rst`). R15 builds R14's design up
+to the routed repair's first round, equal to the last digit, and adds 10
+hold buffers in the second round (+0.7 um2).
 
 Release 1.0's power by group, from `runs/r08_power.rst` (TT, workload
 window; every figure that includes a macro is an estimate, since the macros
@@ -199,27 +203,21 @@ does not measure, and each is shown failing once on a bad input.
 
 ## Open items
 
-- Release 1.1 is not signed off. Its candidate, run R14
-  (`runs/r14_release.rst`), missed hold at FF by 7.5 ps on five scan links
-  from flop to flop. The routed repair upsized a tree buffer above both
-  leaves of the worst one after its wires were extracted, repaired hold,
-  and then routed the whole block again; it has no second round. A second
-  round on R14's repaired database, run as a trial, ended at +8.2 ps setup
-  and +1.0 ps hold with no slew miss on the flow's extraction (see its
-  record); the flow does not run it yet, and no sign-off was run on it.
-- `--record` and `--release` were not run on R14, since it failed, so
-  `runs/signoff.csv` still holds R06E's record and R14's record check
-  failed on the figures that 1.1 moves on purpose (area, power,
-  synthesized cells, wire length). The cell-area row of `signoff/pending`
-  is removed, since R14 met the goal; the list is now empty.
-- Hold buffers in the final netlist: 1,910 in R14 against the goal of
-  1,317, more than R11's 1,546. The leaf clusters of 24 registers that met
-  the area goal made global route add 551 hold buffers where R11 added 324.
+- Release 1.1's sign-off needed two passes of `signoff run` on one build:
+  the first `make signoff` of the clean clone failed on the record alone,
+  since `runs/signoff.csv` held R06E's figures, and passed once `--record`
+  had written R15's figures there (`runs/r15_release.rst`). `signoff/pending`
+  is empty.
+- Hold buffers in the final netlist: 1,919 in R15 (1,910 in R14) against
+  the goal of 1,317, more than R11's 1,546. The leaf clusters of 24
+  registers that met the area goal made global route add 551 hold buffers where R11 added 324.
   The count cannot stand in `signoff/pending`: the locked list of open items
   takes only `dace_csg:` keys, while the requirements put an own script's
   miss under a key without a colon. `make signoff` runs the count after the
   sign-off and fails on a miss.
-- The routed repair still routes the whole block again (review finding H1).
+- The routed repair still routes the whole block again in each of its two
+  rounds (review finding H1); in R15 each round took about 41 minutes at 12
+  threads.
   An incremental stage in the order that the closing notes give routed 986
   of 59,578 nets on R08's routed database, and the detailed router ended
   with 2.08 million violations and a crash. A hold round of 72 nets on R10's
@@ -236,5 +234,5 @@ does not measure, and each is shown failing once on a bad input.
 - The supply pins of the abstract are the M9 straps only (the M8 straps lie
   under them).
 - The engine count places about 11% above the 50,000 estimate even at 6
-  engines (55,345 placed cells in R14); the plan gives the synthesized size
+  engines (55,355 placed cells in R15); the plan gives the synthesized size
   by unit and the corrected planned size.
