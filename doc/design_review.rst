@@ -170,6 +170,8 @@ are the testbench's plusargs (``+test=NAME``), as listed in the README.
        and a crash. A hold round of 36 cells and 72 nets on R10's repaired
        database stood at 1.9 million violations at 80% of the router's first
        pass. The stage still routes the whole block (``runs/r10_outline.rst``).
+       R16's routed database, opened unchanged, read back with 185
+       violations at 40% of that pass (``runs/r16_release.rst``).
    * - H2
      - Release 1.0 names a commit whose README and record describe run R05,
        and its release and record runs came from another database.

@@ -23,6 +23,7 @@ R12  75de2a4 make signoff, stopped at repair    -4.1       n/a     -5.2      0  
 R13  4970f75 make signoff, stopped in routing   -7.8       -7.8    -0.9      0        n/a      7,800 um2 cells
 R14  49ae751 make signoff, SIGNOFF FAIL         +10.9      0       -7.5      0        0        7,817 um2 cells
 R15  a53a020 make signoff, PASS after record    +8.2       0       +1.0      0        0        7,817 um2 cells
+R16  29b7478 make signoff, SIGNOFF PASS (1.1)   +8.2       0       +1.0      0        0        7,817 um2 cells
 ==== ======= ================================== ========== ======= ========= ======== ======== ================
 
 R02 and R03 were built from the working tree of the commit named, before the
@@ -61,6 +62,12 @@ the locked files beside it, followed on the same build by ``signoff run
 ``make release`` was cut off when the machine was shut down, and the build
 was lost with it. Its figures are sign-off's (see its record).
 
-``signoff.csv`` beside this file holds the main figures of R15 as the
+R16 is one uninterrupted ``make signoff`` of a clean clone of 29b7478 (the
+design files of a53a020 and R15's record) with the locked files beside it,
+followed on the same build by ``signoff run --record`` and ``make
+release``. It is release 1.1, and its figures equal R15's.
+
+``signoff.csv`` beside this file holds the main figures of R16 as the
 ``signoff run --record`` of that run wrote them; the record check compares
-every later run with it. Until R15 it held R06E's.
+every later run with it. R15 and R16 wrote the same figures. Until R15 it
+held R06E's.

@@ -10,19 +10,17 @@ ASAP7 with the approved cell list, at 900 MHz, with eight SRAM macros.
 
 ![Layout of dace_csg](runs/r15_layout.png)
 
-The picture is the routed layout of run R15, the release 1.1 candidate, drawn from its
+The picture is the routed layout of release 1.1 (run R16, equal to R15's), drawn from its
 DEF: standard cells colored by top-level unit, the eight macros outlined and
 named, and the pins marked on the die edge by group. The four tag macros and
 the PLRU register file sit in the middle of the south half, the prediction
 queue copies west of them and the log macro in the south-west corner.
 Release 1.0's picture (run R08) is `runs/layout.png`.
 
-**Status: release 1.1 is not cut yet. Its design files are those of commit
-a53a020. Run R15, a clean clone of them, gave SIGNOFF PASS with 29 passed
-once `signoff run --record` had written its figures to `runs/signoff.csv`,
-but its `make release` was cut off when the machine was shut down, and its
-build was lost. Run R16 builds the same design files again in one clean
-clone for `make signoff`, `--record` and `make release`. R15 meets the power
+**Status: release 1.1 is signed off (run R16, design files of commit
+a53a020). In one clean clone, `make signoff` gave SIGNOFF PASS with 29
+passed, the lock check and the record among them, and `signoff run
+--record` and `make release` passed on the same build. It meets the power
 goal (42.35 mW against 50.7) and the cell-area goal (7,817.3 um2 against
 7,840), and misses the hold-buffer goal (1,919 against 1,317; see Open
 items), on which `make signoff` stops after the sign-off.**
@@ -32,7 +30,7 @@ items), on which `make signoff` stops after the sign-off.**
 | Release | Design files built | First commit that describes it | Run | Verdict | Rebuild |
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 0f11a11 | dee847f | R08, `make signoff` of a clean checkout of 0f11a11, 6 threads, 3 h 18 min | SIGNOFF PASS, 28 passed; the lock check was not applicable in that checkout | `git checkout 0f11a11`, then `make signoff THREADS=6` beside the locked files |
-| 1.1 | a53a020 | not cut | R15, `make signoff` of a clean clone at 12 threads, 174 min, lock check passed, then `--record` and `make signoff` again on the same build (`runs/r15_release.rst`); R16 repeats it | R15: SIGNOFF PASS, 29 passed, after the record; release bars not run to their end | `git checkout a53a020`, then `make signoff THREADS=12` beside the locked files |
+| 1.1 | a53a020 | the commit that adds `runs/r16_release.rst` | R16, `make signoff` of a clean clone of 29b7478 at 12 threads, 6 h 33 min, lock check passed; `--record` and `make release` on the same build (`runs/r16_release.rst`) | SIGNOFF PASS, 29 passed; release bars passed; hold-buffer goal missed | `git checkout 29b7478`, then `make signoff THREADS=12` beside the locked files |
 
 Release 1.0's own commit still carries the README and record of run R05, so
 dee847f is the first commit that describes it. `signoff run --release` and
@@ -43,37 +41,42 @@ figures; R08's record check passed against them. From release 1.1 on,
 database of one clean checkout in which the lock check runs, and the release
 commit holds that run's README, record and `runs/signoff.csv`.
 
+Release 1.1's design files are those of a53a020. Its first build, R15,
+passed after the record but lost its build before `make release` had ended
+(`runs/r15_release.rst`). R16 built commit 29b7478, which adds only R15's
+record and documents, and its figures equal R15's to the last digit.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack at least 0 | +8.2 ps | R15, sign-off |
-| hold at SS and FF, 8 ps uncertainty | at least 0 | +12.8 ps at SS, +1.0 ps at FF | R15, sign-off |
-| model throughput | at least 450 M accesses/s | 450 | bench `workload`, R15 sign-off |
-| west input register to east output register | at most 5 cycles | 5 | bench `workload`; `west_east` on the R15 final netlist |
-| size | about 50,000 placed instances (corrected plan: about 60,000) | 55,355 placed cells at 6 engines, the smallest count allowed; 52,989 synthesized | R15, sign-off |
-| clock skew and latency | ports within 5% or 30 ps of the mean | port skew 26.7 ps at SS; mean register latency 379 ps | R15, sign-off |
-| clock slew | at most 60 ps at TT | worst 50.9 ps | R15, sign-off |
-| slew | at most 320 ps at SS | no pin over | R15, sign-off |
-| outline | 1.6:1 at 54% starting utilization, die at most 29,276 um2 | core 210.816 x 131.760 um, die 29,276 um2, 57.2% after routing | R15, sign-off |
-| routing | signals M1 to M7, supply M8 and M9 | as set, 0 router violations, DRC and LVS pass | R15, sign-off |
-| approved cells | nothing outside the set | 0 refused cells | R15, `check_cells.py` |
-| SLVT share | at most 28% | 0.8% (435 of 55,355) | R15, `check_cells.py` |
-| gate simulation | every run on both netlists | 24 of 24 items | R15, sign-off |
-| power | measured from the workload window | 42.35 mW (macro power estimated) | R15, sign-off |
-| static IR drop | at most 3% per rail | VDD 2.15%, VSS 1.52% | R15, sign-off |
-| scan shift at 100 MHz | every chain shifts | 9 chains, 8,909 flops (8 of 1,094 on `clk_core`, 157 on `clk_ring`) | R15 final netlist, `scan_shift` |
-| no unknown control output after reset | four-state simulation | pass on the RTL and the final netlist | R15 final netlist, `reset_xcheck` |
-| hand-off views | LEF, SS, TT and FF models, netlists, SPEF, standalone SDC, pin table, cell list | every view written and checked; pin table equal to `doc/pin_table.txt` | R15, `make views` |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | R15, sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (survivors 4 and 101 listed below) | R15, sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack at least 0 | +8.2 ps | R16, sign-off |
+| hold at SS and FF, 8 ps uncertainty | at least 0 | +12.8 ps at SS, +1.0 ps at FF | R16, sign-off |
+| model throughput | at least 450 M accesses/s | 450 | bench `workload`, R16 sign-off |
+| west input register to east output register | at most 5 cycles | 5 | bench `workload`; `west_east` on the R16 final netlist |
+| size | about 50,000 placed instances (corrected plan: about 60,000) | 55,355 placed cells at 6 engines, the smallest count allowed; 52,989 synthesized | R16, sign-off |
+| clock skew and latency | ports within 5% or 30 ps of the mean | port skew 26.7 ps at SS; mean register latency 379 ps | R16, sign-off |
+| clock slew | at most 60 ps at TT | worst 50.9 ps | R16, sign-off |
+| slew | at most 320 ps at SS | no pin over | R16, sign-off |
+| outline | 1.6:1 at 54% starting utilization, die at most 29,276 um2 | core 210.816 x 131.760 um, die 29,276 um2, 57.2% after routing | R16, sign-off |
+| routing | signals M1 to M7, supply M8 and M9 | as set, 0 router violations, DRC and LVS pass | R16, sign-off |
+| approved cells | nothing outside the set | 0 refused cells | R16, `check_cells.py` |
+| SLVT share | at most 28% | 0.8% (435 of 55,355) | R16, `check_cells.py` |
+| gate simulation | every run on both netlists | 24 of 24 items | R16, sign-off |
+| power | measured from the workload window | 42.35 mW (macro power estimated) | R16, sign-off |
+| static IR drop | at most 3% per rail | VDD 2.15%, VSS 1.52% | R16, sign-off |
+| scan shift at 100 MHz | every chain shifts | 9 chains, 8,909 flops (8 of 1,094 on `clk_core`, 157 on `clk_ring`) | R16 final netlist, `scan_shift` |
+| no unknown control output after reset | four-state simulation | pass on the RTL and the final netlist | R16 final netlist, `reset_xcheck` |
+| hand-off views | LEF, SS, TT and FF models, netlists, SPEF, standalone SDC, pin table, cell list | every view written and checked; pin table equal to `doc/pin_table.txt` | R16, `make views` |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | R16, sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (survivors 4 and 101 listed below) | R16, sign-off |
 
 Release 1.1 adds three goals, held in the sign-off configuration (power and
 cell area) and in `make signoff` (hold buffers). The measured column above
-is release 1.1's (R15); release 1.0's figures are in `runs/r15_release.rst`
+is release 1.1's (R16); release 1.0's figures are in `runs/r15_release.rst`
 beside them.
 
-| Goal for 1.1 | Bound | Release 1.0 (R08) | Release 1.1 (R15) |
+| Goal for 1.1 | Bound | Release 1.0 (R08) | Release 1.1 (R16) |
 | --- | --- | --- | --- |
 | power in the workload window | at most 50.7 mW | 56.4 mW | 42.35 mW, met (sign-off) |
 | cell area | at most 7,840 um2 | 8,169 um2 | 7,817.3 um2, met (sign-off) |
@@ -81,10 +84,10 @@ beside them.
 | setup at SS / hold at FF | at least 0 | +8.4 / +2.3 ps | +8.2 / +1.0 ps (sign-off) |
 | clock slew at TT | at most 60 ps | 25 ps | 50.9 ps (sign-off) |
 
-Sign-off's own power groups, release 1.0 (R08) against release 1.1 (R15),
+Sign-off's own power groups, release 1.0 (R08) against release 1.1 (R16),
 TT, workload window (estimates wherever a macro counts):
 
-| Group | R08 (mW) | R15 (mW) |
+| Group | R08 (mW) | R16 (mW) |
 | --- | --- | --- |
 | macros, Liberty and the limits' figures | 35.64 | 26.83 |
 | registers | 9.37 | 7.26 |
@@ -203,21 +206,29 @@ does not measure, and each is shown failing once on a bad input.
 
 ## Open items
 
-- Release 1.1's sign-off needed two passes of `signoff run` on one build:
-  the first `make signoff` of the clean clone failed on the record alone,
-  since `runs/signoff.csv` held R06E's figures, and passed once `--record`
-  had written R15's figures there (`runs/r15_release.rst`). `signoff/pending`
-  is empty.
-- Hold buffers in the final netlist: 1,919 in R15 (1,910 in R14) against
+- `signoff/pending` is empty. R15, the first build of 1.1's design files,
+  needed two passes of `signoff run`, since `runs/signoff.csv` still held
+  R06E's figures. R16 passed in one, against R15's record.
+- Hold buffers in the final netlist: 1,919 in R16 and R15 (1,910 in R14) against
   the goal of 1,317, more than R11's 1,546. The leaf clusters of 24
-  registers that met the area goal made global route add 551 hold buffers where R11 added 324.
+  registers that met the area goal made global route add 551 hold buffers
+  where R11 added 324. Four attempts missed the goal: each clock gate hung
+  on its tap through its own buffer (R11, 1,546), scan chains ordered by
+  leaf buffer, hold repair at the tree stage on global-route parasitics
+  (trials TI and TJ), and removing hold buffers with 30 ps of hold to spare
+  at global route (3 of 1,733 went); see `runs/r12_trials.rst` and
+  `runs/r14_release.rst`.
   The count cannot stand in `signoff/pending`: the locked list of open items
   takes only `dace_csg:` keys, while the requirements put an own script's
   miss under a key without a colon. `make signoff` runs the count after the
   sign-off and fails on a miss.
 - The routed repair still routes the whole block again in each of its two
-  rounds (review finding H1); in R15 each round took about 41 minutes at 12
-  threads.
+  rounds (review finding H1); each round took about 41 minutes at 12
+  threads in R15 and 91 to 95 minutes on R16's slower machine. The
+  routed database of R16, opened unchanged in a session of its own, read
+  back with 185 router violations at 40% of the first pass, where the
+  incremental attempts below stood at up to 2 million
+  (`runs/r16_release.rst`).
   An incremental stage in the order that the closing notes give routed 986
   of 59,578 nets on R08's routed database, and the detailed router ended
   with 2.08 million violations and a crash. A hold round of 72 nets on R10's
@@ -234,5 +245,5 @@ does not measure, and each is shown failing once on a bad input.
 - The supply pins of the abstract are the M9 straps only (the M8 straps lie
   under them).
 - The engine count places about 11% above the 50,000 estimate even at 6
-  engines (55,355 placed cells in R15); the plan gives the synthesized size
+  engines (55,355 placed cells in R16); the plan gives the synthesized size
   by unit and the corrected planned size.
