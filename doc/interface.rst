@@ -304,6 +304,61 @@ and each includes every record accepted before the snapshot. A counter clear
 written through the ring in the same cycle as a record's update leaves the
 counter at 0.
 
+Halt on error
+~~~~~~~~~~~~~
+
+From release 1.2 on, the block can stop sending requests at the first
+failure, so that the log and the counters show the cluster's state close to
+it. Release 1.1 has no halt.
+
+``HALT_CONTROL`` selects the events that halt the block. With bit 0 set,
+every record with a verdict of 0x8 or above is an event, which is every
+record counted in ``MISMATCH_COUNT``. With bit 1 set, every timeout entry is
+an event, which is every timeout counted in ``TIMEOUT_COUNT``, even when the
+log is full. An event counts when its enable bit is set at the edge at which
+the event is counted. An event sets the halted flag, which reads as
+``STATUS`` bit 5. With both enable bits at 0, their reset value, the flag is
+never set and the block works exactly as release 1.1 does. Clearing an
+enable bit does not clear a flag that is already set.
+
+The flag is set one edge after the event is counted. A record sampled at the
+west port at rising edge *n* gets its verdict in the checker at edge *n* + 3,
+is counted and logged at edge *n* + 4, and sets the flag at edge *n* + 5,
+the edge at which it appears on the east port. A ``STATUS`` read executed
+after that edge reads bit 5 as 1.
+
+While the flag is set, the arbiter grants no request. The last grant comes
+at the latest at the edge at which the flag is set, which for a record is
+edge *n* + 5, two cycles after its verdict. Every request granted up to that
+edge completes as usual.
+
+- A request already offered on the north port keeps ``req_valid`` and
+  ``req_data`` until it is accepted.
+- The other granted requests follow in model order. At most four requests
+  transfer on the north port after the edge at which the flag is set,
+  because no more than four can be between the arbiter and the port.
+- With ``req_ready`` at 1 throughout, a request granted at edge *g* is
+  offered from edge *g* + 5, so no request is offered after edge *n* + 10.
+
+The flag does not affect the checker. It goes on judging, counting and
+logging every record, and forwards each one to the east port five cycles
+after it was sampled. IDs retire and time out as before, and a later event
+while the flag is set is counted and logged as usual.
+
+``ENG_ISSUED`` and ``ENG_COUNT`` count grants, so each grant is counted at
+the edge after it, *n* + 6 at the latest. ``REQUEST_COUNT`` goes on counting
+the granted requests as they transfer on the north port. Once they have all
+left, which ``STATUS`` bit 4 shows, the three registers keep their values
+until the flag is cleared. An engine keeps its run bit and its next request,
+and sends that request after the resume. An engine whose ``ENG_COUNT``
+reaches 0 at its last grant clears its run bit as usual.
+
+Writing 1 to ``CONTROL`` bit 3 (resume) clears the flag, and the arbiter
+grants again from its next decision. A resume while the flag is clear does
+nothing. If an event would set the flag at the same edge at which a resume
+clears it, the event wins and the flag stays set. A core reset clears the
+flag and ``HALT_CONTROL``. A ring reset alone changes neither.
+
 Shadow model
 ------------
 
@@ -456,10 +511,11 @@ no register, is answered with status 1.
 ======== =================== ==== ======== =======================================================
 Address  Name                Type Reset    Fields
 ======== =================== ==== ======== =======================================================
-0x0000   ``INFO``            RO   note 1   [7:0] ``NUM_ENGINES``, [15:8] version 1
-0x0004   ``CONTROL``         W1   0        [0] arm, [1] clear counters, [2] clear log
+0x0000   ``INFO``            RO   note 1   [7:0] ``NUM_ENGINES``, [15:8] version
+0x0004   ``CONTROL``         W1   0        [0] arm, [1] clear counters, [2] clear log,
+                                           [3] resume
 0x0008   ``STATUS``          RO   note 2   [1:0] model state, [2] hash_ok, [3] solver busy,
-                                           [4] pipeline empty
+                                           [4] pipeline empty, [5] halted
 0x000C   ``MODEL_SELECT``    RW   0        [3:0] slice, [6:4] window
 0x0010   ``AGE_LIMIT``       RW   0        [15:0] timeout unit count, 0 disables
 0x0014   ``ID_CLEAR``        WO   n/a      [7:0] request ID to free
@@ -470,6 +526,7 @@ Address  Name                Type Reset    Fields
                                            0x002C, 0x0034, 0x003C
 0x0040   ``CORRECTION`` 0    RO   note 3   [28:0] correction vector, tag bits; 1 to 3 at 0x0044 to
                                            0x004C
+0x0050   ``HALT_CONTROL``    RW   0        [0] halt on mismatch, [1] halt on timeout
 0x0080   ``FILL_COUNT``      RO   0        fill records
 0x0084   ``HIT_COUNT``       RO   0        hit records
 0x0088   ``WRITEBACK_COUNT`` RO   0        writeback records
@@ -484,9 +541,12 @@ Address  Name                Type Reset    Fields
 0x0800   log entries         RO   note 4   entry *i* at 0x0800 + 8 *i*, low word then high word
 ======== =================== ==== ======== =======================================================
 
-Note 1: ``INFO`` reads ``NUM_ENGINES`` in [7:0] and 1 in [15:8].
-Note 2: after a core reset ``STATUS`` reads model state 0 (sweep), and
-hash_ok, solver busy and pipeline empty as they are.
+Note 1: ``INFO`` reads ``NUM_ENGINES`` in [7:0] and the version in [15:8],
+which is 2 from release 1.2 on. Release 1.1 reads version 1. It has no
+``HALT_CONTROL`` (0x0050 is answered with status 1), ignores ``CONTROL``
+bit 3 and reads ``STATUS`` bit 5 as 0.
+Note 2: after a core reset ``STATUS`` reads model state 0 (sweep), halted 0,
+and hash_ok, solver busy and pipeline empty as they are.
 Note 3: mask *s* resets to the single bit 11 + *s*, which selects PA[17 + *s*],
 so the hash is solvable after reset.
 Note 4: entries that were never written read undefined data.
@@ -548,6 +608,7 @@ two records of one ID in consecutive cycles    both counted, the second sees the
 completion and writeback of one ID             either order, retirement after both
 completions of different IDs                   any order
 ring counter clear and a record update         the clear wins, the counter reads 0
+halt event and ``CONTROL.resume`` in one cycle the event wins, the halted flag stays set
 ring ``ID_CLEAR`` and a record of that ID      the record is judged first, then the ID is freed
 log write by a record and a log read           the read waits, the entry is written first
 timeout entry and a mismatch entry             the mismatch entry first, the timeout one cycle later
