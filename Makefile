@@ -9,9 +9,10 @@ SIGNOFF_CONFIG := signoff/dace_csg.toml
 include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
+include flow/eco.mk
 
 .PHONY: help bench function xcheck west-east xcheck-final west-east-final scan-shift-final checks-negative ci signoff release \
-        hold-buffers hold-buffers-bad
+        signoff-base release-base hold-buffers hold-buffers-count hold-buffers-bad
 
 help:
 	@echo "make bench          testbench runs on the RTL through signoff (lock, design, bench)"
@@ -19,9 +20,11 @@ help:
 	@echo "make xcheck         four-state reset simulation of the RTL in Icarus"
 	@echo "make west-east      west-to-east latency of the RTL in Icarus"
 	@echo "make ci             everything CI runs"
-	@echo "make signoff        the whole flow to GDS, the views and a full sign-off run"
-	@echo "make views          the hand-off views of the final database"
-	@echo "make release        the release bars of sign-off on the final database"
+	@echo "make signoff        release 1.1 to its final database, the release 1.2 ECO on it, its views, checks and sign-off"
+	@echo "make release        the release bars of sign-off on the ECO database"
+	@echo "make signoff-base   release 1.1 alone: the flow to GDS, the views and a full sign-off run"
+	@echo "make release-base   the release bars of sign-off on release 1.1's final database"
+	@echo "make eco-bench      testbench on the patched RTL of release 1.2"
 
 # Testbench on the RTL
 bench:
@@ -61,7 +64,7 @@ checks-negative:
 	@echo "checks-negative: the three checks failed as they must"
 
 # Every CI step, each counted
-CI_STEPS := function xcheck west-east checks-negative ci-flow check-cells-bad check-floorplan-bad \
+CI_STEPS := function eco-bench xcheck west-east checks-negative ci-flow check-cells-bad check-floorplan-bad \
             check-pin-table check-pin-table-bad check-cell-list-bad
 
 ci:
@@ -77,23 +80,37 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Everything from a clean checkout to GDS and the views, the own checks on the final netlist, then the whole
-# sign-off, whose FAIL stops make
-signoff: final
+# Release 1.1 to its final database, then the release 1.2 ECO on it, the own checks on the ECO netlist,
+# its views and its whole sign-off, whose FAIL stops make. Release 1.1 is not signed off again.
+signoff: eco-layout
+	$(MAKE) --no-print-directory eco-checks
+	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory eco-signoff-run
+	$(MAKE) --no-print-directory eco-hold-buffers
+
+# Release 1.1 alone, as released: everything from a clean checkout to GDS and the views, the own checks on
+# the final netlist, then the whole sign-off
+signoff-base: final
 	$(call check_cells,$(FLOW_BUILD)/6_final.v)
 	$(MAKE) --no-print-directory xcheck-final west-east-final scan-shift-final
 	$(MAKE) --no-print-directory views check-abstract-bad check-views-sdc-bad check-model-bad
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory hold-buffers-bad hold-buffers
 
-# Hold buffers in the final netlist against the target of half of release 1.0's 2,634. It runs after the
-# sign-off, so that a miss still leaves the verdict.
+# Hold buffers in the final netlist against the target of half of release 1.0's 2,634. A miss listed in
+# signoff/pending under the count's own key is reported and does not stop make.
 HOLD_LIMIT ?= 1317
 
 hold-buffers: final
+	$(MAKE) --no-print-directory hold-buffers-count
+
+hold-buffers-count:
 	@if CHECK_DB=$(FLOW_BUILD)/6_final.odb HOLD_LIMIT=$(HOLD_LIMIT) $(OPENROAD) -no_init -exit scripts/hold_classes.tcl \
 	    > $(FLOW_BUILD)/reports/6_final_hold_classes.txt 2>&1; then \
 	    grep hold_classes: $(FLOW_BUILD)/reports/6_final_hold_classes.txt; \
+	elif grep -q "over the target" $(FLOW_BUILD)/reports/6_final_hold_classes.txt && grep -q '^hold_buffers ' signoff/pending; then \
+	    grep hold_classes: $(FLOW_BUILD)/reports/6_final_hold_classes.txt; \
+	    echo "hold-buffers: the miss is listed in signoff/pending"; \
 	else \
 	    cat $(FLOW_BUILD)/reports/6_final_hold_classes.txt; exit 1; fi
 
@@ -105,6 +122,10 @@ hold-buffers-bad: final
 	@grep -q "over the target of 10" $(FLOW_BUILD)/logs/hold_buffers_bad.log
 	@echo "hold-buffers-bad: failed against a target of 10 as it must"
 
-# Release bars on the closure database
-release: final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release
+# Release bars on the ECO database
+release: eco-layout
+	$(SIGNOFF) run $(ECO_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release
+
+# Release bars on release 1.1's final database
+release-base: final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release_base

@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work began, by reading it against the
 requirements, the ASAP7 macro views and their Liberty. Each finding below is
 a failing case worked through the plan, with its fix and the test or run
-that covers it. A second reading of the plan later added S1 to S6, and a
-reading of release 1.0 added H1 to H5. Run names
+that covers it. A second reading of the plan later added S1 to S6, a
+reading of release 1.0 added H1 to H5, a reading of release 1.1 added J1 to
+J5, and a review of the release 1.2 plan added E1 to E5. Run names
 are the testbench's plusargs (``+test=NAME``), as listed in the README.
 
 .. list-table::
@@ -208,3 +209,81 @@ are the testbench's plusargs (``+test=NAME``), as listed in the README.
        at -7.5 ps at FF and the second ended at +8.2 ps setup and +1.0 ps
        hold, the figures sign-off then read (``runs/r15_release.rst``). Each
        round still routes the whole block (H1).
+   * - J1
+     - The locked list of open items took only ``dace_csg:`` keys, so the own
+       hold-buffer miss of release 1.1 (1,919 against 1,317) could not be
+       listed and ``make signoff`` ended in an error after SIGNOFF PASS.
+     - high
+     - The locked list is one row ``*``. The miss stands in
+       ``signoff/pending`` under the count's own key, ``hold_buffers``, and
+       a listed miss no longer stops ``make``.
+     - ``signoff lock`` with the row in place; the release run's open items
+       and the exit of ``make signoff``
+   * - J2
+     - Sign-off reads +1.0 ps of hold at FF, and chip flat timing has read
+       hold 4 to 6 ps worse for a block than its own run.
+     - high
+     - The ECO brings hold to +6 ps or more at FF and SS in both modes,
+       flavour swaps of the path cells first, buffers after.
+     - Goals on sign-off's four hold figures in the ECO's configuration
+   * - J3
+     - Each routed repair round still destroys all 56,276 signal wires and
+       routes the whole block again.
+     - high
+     - Prove an incremental route on one small edit first, then route the
+       ECO with it.
+     - The routing proof (``runs/r17_route_proof.rst``) and
+       ``nets_rerouted`` in the frozen check
+   * - J4
+     - The block has no spare cells, so any fix in the stepping needs new
+       base layers.
+     - medium
+     - Spare clusters on a 20 um grid in free sites, placed by the ECO.
+     - The frozen check (no start cell moved) and the spare list in the
+       integration notes
+   * - J5
+     - The 24-register leaves read 50.9 ps of clock slew against 60 ps, so a
+       new flop on such a leaf can break the limit.
+     - medium
+     - The ECO's new flops hang on leaves with room.
+     - Sign-off's clock slew on the ECO database
+   * - E1
+     - The make rule of release 1.1 ends on the own hold-buffer count, so the
+       ECO, its sign-off and its views would never run.
+     - high
+     - ``make signoff`` builds release 1.1 to its final database without
+       signing it off again, and a listed miss does not stop it.
+       ``make signoff-base`` keeps the release 1.1 rule.
+     - The release 1.2 run reaching the ECO's sign-off
+   * - E2
+     - On the slower machine release 1.1 alone took 6 h 33 min, so its
+       sign-off, the ECO, a second sign-off and the views would not fit one
+       session.
+     - high
+     - No second sign-off of release 1.1, and a time budget for the ECO
+       stages measured on the slower machine.
+     - The stage times in the release 1.2 record
+   * - E3
+     - Incremental routes on this block ended with millions of router
+       violations, and only whole-block routes have worked.
+     - high
+     - Prove the method on about 40 hold buffers on the start database, then
+       use it for the ECO.
+     - ``runs/r17_route_proof.rst``, then ``nets_rerouted`` of the release
+       1.2 run
+   * - E4
+     - A repair to +5 ps reads about +4 ps at sign-off, since the routed
+       result has read 1 to 2 ps below the repair's figure.
+     - medium
+     - A goal of +6 ps at sign-off, a repair margin of 9 ps, flavour swaps
+       first since they change no wire, and a count of the FF endpoints
+       under the margin before the route.
+     - The goals and the endpoint count in the release 1.2 record
+   * - E5
+     - The ``ring`` run reads and writes 0x001C and expects the no-register
+       status, so a register there would fail an existing check.
+     - medium
+     - ``HALT_CONTROL`` sits at 0x0050, which no run probes, and ``INFO``
+       reads version 2 from release 1.2 on.
+     - The existing runs on the patched RTL, changed only in the version that
+       ``INFO`` reads, and the new ``halt`` run
