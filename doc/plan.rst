@@ -823,3 +823,116 @@ gates over 2,275 flops in           pins draw 8.4 mW. Synthesis fell from 55,439
 every cycle in which one of its
 registers loaded before.
 =================================== ===================================================== ==========================
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds halt on error (see the interface specification, Halt on
+error) to release 1.1 as an ECO on release 1.1's final database, the way the
+validation stepping takes its late fixes. The RTL, testbench, constraints
+and flow scripts of release 1.1 stay as they are, so ``make`` still rebuilds
+that database. The RTL and testbench changes are patches in ``eco/``, which
+``make`` applies to a copy in ``build/eco/src``. The ECO has its own sign-off
+configuration, ``signoff/dace_csg_eco.toml``, with the block's limits, a
+``[frozen]`` table on release 1.1's final database, and its own goals.
+
+======================= ============================================================= ====================
+Stage                   Work                                                          Result
+======================= ============================================================= ====================
+patched copy            ``eco/rtl.patch`` and ``eco/tb.patch`` on a copy of the RTL,  ``build/eco/src``
+                        testbench and design file
+synthesis               the frozen ``flow/synth.tcl`` on the patched RTL              ``1_synth.v``
+netlist patch           new registers and the fan-in cones of the changed ones        ``7_1_netlist.odb``
+                        copied from that synthesis, dead gates swept, new flops
+                        stitched into the nearest chain and hung on a leaf with room
+spares, hold, route     spare clusters, flavour swaps and hold buffers, then the      ``7_2_hold.odb``
+                        changed nets routed around the stored wires
+second round            the same repair on the round's own extraction, kept as it is  ``7_3_repair.odb``
+                        when nothing misses
+final                   the frozen ``flow/final.tcl``: database, netlist, DEF, GDS,   ``6_final.odb``
+                        picture and extraction
+======================= ============================================================= ====================
+
+Netlist patch
+~~~~~~~~~~~~~
+
+No tool computes a functional patch. The patched RTL is synthesized with the
+frozen script, and every register of the new netlist is compared with the
+register of the same name in release 1.1's synthesized netlist: first by
+the structure of its fan-in cone, cut at registers, ports, macro outputs and
+clock-gate outputs, then, where the structure differs, by a proof that the
+two cones compute the same function. New registers and registers whose
+function changed get the new cone, copied from the synthesis under new
+names, and the start cells that then drive nothing are removed. The ECO
+netlist is compared with that synthesis by sign-off's equivalence check.
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO places spare clusters so that later fixes of the stepping can be
+made in the metal layers alone. The clusters stand on a 20 um grid over the
+standard-cell area, in free sites, and no cell of release 1.1 moves. No
+cluster is placed over a macro or its halo, or in a channel narrower than
+20 um, because the channels between the tag macros hold the way compares and
+the hold buffers at the macro pins. The grid is shifted to the offset that
+fits the most clusters, which gives 47 on this floorplan.
+
+Each cluster holds eleven approved RVT spares and one tie cell. Every spare
+input is tied low through the cluster's tie cell, the flop's clock, scan
+input and scan enable included, and every output is left open. The gates
+and the tie cells are dont_touch. The flops are not, because a dont_touch
+flop stops the clock tree builder, and they belong to no scan chain. An
+instance is named ``spare_NN_KIND``, with the clusters numbered from 00 row
+by row from the south-west corner, and the tie net of a cluster is
+``spare_NN_low``.
+
+=========== =================== =========== ============
+Kind        Master              Per cluster In the block
+=========== =================== =========== ============
+inverter_x1 INVx1_ASAP7_75t_R   1           47
+inverter_x4 INVx4_ASAP7_75t_R   1           47
+buffer_x2   BUFx2_ASAP7_75t_R   1           47
+buffer_x4   BUFx4_ASAP7_75t_R   1           47
+nand2       NAND2x1_ASAP7_75t_R 1           47
+nor2        NOR2x1_ASAP7_75t_R  1           47
+aoi21       AOI21x1_ASAP7_75t_R 1           47
+aoi22       AOI22x1_ASAP7_75t_R 1           47
+oai21       OAI21x1_ASAP7_75t_R 1           47
+oai22       OAI22x1_ASAP7_75t_R 1           47
+flop        SDFHx1_ASAP7_75t_R  1           47
+tie         TIELOx1_ASAP7_75t_R 1           47
+Total                           12          564
+=========== =================== =========== ============
+
+Hold margin
+~~~~~~~~~~~
+
+Flat timing inside a chip has read hold 4 to 6 ps worse for a block than the
+block's own run, so the ECO brings sign-off's hold slack to +6 ps or more at
+FF and SS in both modes. The routed result has read 1 to 2 ps below the
+repair's own figure, so the first round repairs to 9 ps on the start
+database's extraction and the second to 8 ps on the ECO's own. A
+threshold-flavour swap keeps the footprint and the pins, so it changes no
+wire: every cell on a hold path under the margin, the launching register
+included, goes to the next slower flavour (SLVT to LVT, LVT to RVT) where its
+setup slack at SS is 40 ps or more, and any swapped cell whose setup slack
+then falls under 10 ps goes back. Buffers take what is left. On release
+1.1's database, 262 FF endpoints were under 9 ps, and the swaps alone took
+hold at FF from +1.0 to +6.2 ps with setup at +8.5 ps.
+
+Incremental route
+~~~~~~~~~~~~~~~~~
+
+Only the nets whose pins changed or moved lose their wires. They get route
+guides by hand (their pins' routing cells on M1 to M4 and the box around
+their pins on M2 to M4), and every other net keeps its wires and its stored
+guides. No global route runs in the ECO's sessions, because it would give
+new guides to nets whose stored wires the detailed router then reads against
+them, and no extraction runs before the route, because extraction drops the
+router's patches from the stored wires. A net on which the detailed router
+stops without pin access (DRT-1231) also loses its wires, and the route runs
+again. Round 1 reads the start database's parasitics from
+``build/backend/6_final.spef``. Earlier attempts on this block, which
+extracted in the same session and then ran a global route or the detailed
+router on the edited design, ended with 0.9 to 2.1 million router
+violations.

@@ -46,10 +46,18 @@ eco-layout: final eco-synth
 
 ECO_RUN = ECO_START_DB=$(START_FLOW)/6_final.odb ECO_START_SPEF=$(START_BACKEND)/6_final.spef $(BACKEND_RUN)
 
+ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeregfile_64x64.lef)
+
 eco-stages:
 	$(call stage,7_1_netlist,flow/eco_netlist.tcl scripts/eco_cones.py $(SETUP) $(CORE_SDC) $(START_FLOW)/6_final.odb \
 	    $(START_FLOW)/1_synth.v $(FLOW_BUILD)/1_synth.v,ECO_OLD_SYNTH=$(START_FLOW)/1_synth.v ECO_NEW_SYNTH=$(FLOW_BUILD)/1_synth.v \
 	    ECO_OUT_DB=$(FLOW_BUILD)/7_1_netlist.odb $(ECO_RUN) flow/eco_netlist.tcl)
+	$(PYTHON) scripts/eco_except.py $(FLOW_BUILD)/7_1_netlist_removed.txt $(FLOW_BUILD)/7_1_netlist_registers.txt \
+	    $(FLOW_BUILD)/eco_except.toml
+	@cmp -s $(FLOW_BUILD)/eco_except.toml signoff/dace_csg_eco_except.toml || { \
+	    diff signoff/dace_csg_eco_except.toml $(FLOW_BUILD)/eco_except.toml | head; \
+	    echo "eco: signoff/dace_csg_eco_except.toml differs from the netlist patch; copy $(FLOW_BUILD)/eco_except.toml over it"; exit 1; }
 	$(call stage,7_2_hold,flow/eco_hold.tcl flow/eco_spares.tcl flow/eco_route.tcl $(SETUP) $(CORE_SDC) \
 	    $(START_FLOW)/6_final.odb $(START_BACKEND)/6_final.spef $(FLOW_BUILD)/7_1_netlist.odb,ECO_ROUND=1 $(ECO_RUN) flow/eco_hold.tcl)
 	$(call stage,7_3_repair,flow/eco_hold.tcl flow/eco_route.tcl $(SETUP) $(CORE_SDC) $(START_FLOW)/6_final.odb \
@@ -60,9 +68,6 @@ eco-stages:
 	    | grep clock_groups: > $(FLOW_BUILD)/reports/6_final_clock_groups.txt
 	klayout -zz -rd def_file=$(FLOW_BUILD)/6_final.def -rd start_def=$(START_FLOW)/6_final.def -rd lefs="$(ECO_LEFS)" \
 	    -rd png=$(FLOW_BUILD)/reports/7_eco_layout.png -rd width=900 -r scripts/eco_image.py
-
-ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
-    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeregfile_64x64.lef)
 
 # Hand-off views of the ECO database, with the same checks as release 1.1's
 eco-views: eco-layout

@@ -64,14 +64,60 @@ proc eco_signal_nets {} {
     return $count
 }
 
+# Judge the router's remaining violations. The stored wires of this block read back with about 500
+# violations in the router's own check (R17: 185 at 40% of the first pass with no change at all),
+# which sign-off's routing check does not find in the same geometry, and the router's later passes
+# rip up untouched nets around them. A violation on a net that this route made is a failure.
+proc eco_route_judge {rerouted drc_report} {
+    set total 0
+    set own 0
+    if {[file exists $drc_report]} {
+        foreach line [split [exec cat $drc_report] "\n"] {
+            if {[regexp {^\s*violation type} $line]} {
+                incr total
+            } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+                foreach source [regexp -all -inline {net:\S+} $sources] {
+                    if {[dict exists $rerouted [string range $source 4 end]]} {
+                        incr own
+                        break
+                    }
+                }
+            }
+        }
+    }
+    puts "eco_route: [dict size $rerouted] nets routed, $total router violations left, $own of them on routed nets"
+    if {$own > 0} {
+        error "eco_route: $own router violations on routed nets, see $drc_report"
+    }
+    return [dict keys $rerouted]
+}
+
+# Router passes of an ECO route: the first pass routes the changed nets and the second repairs what
+# it left; later passes chase the read-back violations over the whole block
+set eco_route_iterations 2
+
 # Route the given nets again around every stored wire. Their wires are destroyed and they get guides
-# by hand; all other nets keep wires and guides. The router can stop on a net without pin access
-# (DRT-1231) that the edit never touched: that net also loses its wires and the route runs again.
-# The database must not have been extracted in this session, since extraction drops the router's
-# patches from the stored wires.
+# by hand; all other nets keep wires and guides. The router can stop on a pin without access point
+# (DRT-1231) of a net that the edit never touched: that net also loses its wires and the route runs
+# again. The error names the pin only in the log, so the router's output is kept and read for it.
+# The database must not have been extracted in this session, since extraction rewrites the stored
+# wires.
 proc eco_route {names drc_report} {
+    global eco_route_iterations
+    set iterations $eco_route_iterations
     set block [ord::get_db_block]
     set rerouted [dict create]
+
+    # Route the whole block again on its guides where the incremental route is not used
+    if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+        set iterations 64
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                dict set rerouted [$net getName] 1
+            }
+        }
+    }
     foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
@@ -87,28 +133,31 @@ proc eco_route {names drc_report} {
         dict set rerouted $name 1
     }
     puts "eco_route: [dict size $rerouted] nets to route of [eco_signal_nets] signal nets"
-    for {set attempt 1} {$attempt <= 6} {incr attempt} {
-        set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+    set stops {}
+    for {set attempt 1} {$attempt <= 8} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1} message]
+        set output [utl::teeStringEnd]
         if {!$failed} {
-            set violations 0
-            if {[file exists $drc_report]} {
-                set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
-            }
-            puts "eco_route: [dict size $rerouted] nets routed, $violations router violations left"
-            if {$violations > 0} {
-                error "eco_route: $violations router violations left, see $drc_report"
-            }
-            return [dict keys $rerouted]
+            return [eco_route_judge $rerouted $drc_report]
         }
-        if {![regexp {net ([^ ,]+)} $message -> name] || [set net [$block findNet $name]] eq "NULL"} {
+        set pin_name ""
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name
+        if {![string match *DRT-1231* $message] || $pin_name eq "" || $pin_name in $stops} {
             error "eco_route: detailed route failed: $message"
         }
-        puts "eco_route: detailed route stopped on net $name, whose wires are destroyed before routing again"
+        lappend stops $pin_name
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            error "eco_route: no pin $pin_name for the DRT-1231 stop"
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        puts "eco_route: detailed route stopped at $pin_name without access point, so net [$net getName] loses its wires too"
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
         eco_guides $net
-        dict set rerouted $name 1
+        dict set rerouted [$net getName] 1
     }
-    error "eco_route: detailed route failed six times"
+    error "eco_route: detailed route stopped eight times"
 }

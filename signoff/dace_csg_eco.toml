@@ -1,4 +1,4 @@
-include = "signoff/dace_csg_eco.limits.toml"
+include = ["signoff/dace_csg_eco.limits.toml", "signoff/dace_csg_eco_except.toml"]
 design = "build/eco/src/design.json"
 
 # The ECO's build folder and release 1.1's, which -D can point elsewhere
@@ -17,7 +17,6 @@ gds = "$flow/6_final.gds"
 [frozen]
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
 reason = "release 1.2 adds the halt-on-error logic, spare clusters and hold buffers to release 1.1 as a routed ECO"
 
 # Power from the sustained workload, inside the window that the testbench prints
