@@ -219,6 +219,58 @@ center position, direction and clock domain. ``scripts/pin_table.tcl`` writes
 it from the routed database, and the build stops when it differs from the
 committed copy or from ``flow/pin_order.txt``.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with halt on error added as an ECO on release
+1.1's routed database. Pins, pin order, outline, macros, the place of every
+release 1.1 cell and the clock tree above the leaves are unchanged, so the
+abstract and the pin table are those of release 1.1.
+
+============================ ===================================================================
+Change                       What you see
+============================ ===================================================================
+``HALT_CONTROL`` at 0x0050   RW, reset 0: [0] halt on mismatch, [1] halt on timeout
+``STATUS`` bit 5             the halted flag, set by an enabled event, cleared by a resume or a
+                             core reset
+``CONTROL`` bit 3            resume
+``INFO`` [15:8]              version 2 (release 1.1 reads 1)
+============================ ===================================================================
+
+While the flag is set the block sends no new request on the north port,
+finishes every request in flight, and goes on judging and forwarding every
+record east at five cycles. The interface specification (Halt on error)
+gives the cycles.
+
+The ECO brings the block's own hold slack to at least +6 ps at FF and SS in
+both modes, so that the 4 to 6 ps that flat chip timing has taken from a
+block's hold is covered. Use the figures of the release 1.2 run in the
+README, not release 1.1's.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare clusters let the stepping make later fixes in the metal layers alone.
+47 clusters stand on a 20 um grid over the standard-cell area, none over a
+macro, its halo or the channels between the tag macros. Each holds eleven RVT
+spares (two inverters, two buffers, NAND2, NOR2, AOI21, AOI22, OAI21, OAI22
+and one scan flop) and one ``TIELOx1_ASAP7_75t_R``. Every spare input is tied
+low through the cluster's tie cell, the flop's clock, scan input and scan
+enable included, and every output is open. The gates and tie cells are
+dont_touch, and the flops are in no scan chain. An instance is named
+``spare_NN_KIND`` and the tie net of a cluster ``spare_NN_low``. To use a
+spare, disconnect the inputs that you need from the tie net and route the
+new connections in metal. The ECO build writes the list of every spare with
+its master and place to ``build/eco/flow/reports/7_2_spares.txt``.
+
+Views of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` writes the views of release 1.2 into ``build/eco/flow/views/``
+from the ECO's final database (``build/eco/flow/6_final.odb``), in the same
+way and with the same checks as release 1.1's. ``make signoff-base`` rebuilds
+release 1.1 and its views in ``build/flow/views/``.
+
 What the neighbors must guarantee
 ---------------------------------
 

@@ -195,16 +195,40 @@ if {$eco_round == 1} {
     source flow/eco_spares.tcl
 }
 
-# Repair slew and capacitance on the patched nets, whose cells sit near their connections but whose
-# wires cross the block
-repair_design -slew_margin 5
-
-# Swap flavours first, then buffer what is left
+# Swap flavours first, since a swap changes no wire
 set swapped [hold_swaps $hold_margin]
 report_slacks eco_hold ${eco_tag}_swapped
+
+# Hold every other cell at its master while the resizer works, since a new size would move a cell
+# of release 1.1 off its place; only the ECO's own cells may be sized
+set held_before [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        dict set held_before [$inst getName] 1
+    }
+}
+proc hold_masters {flag} {
+    global held_before
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match eco_* $name] && ![dict exists $held_before $name] && ![string match FILLER* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch $flag
+        }
+    }
+}
+
+# Repair slew and capacitance on the patched nets, whose cells sit near their connections but whose
+# wires cross the block
+hold_masters 1
+repair_design -slew_margin 5
+hold_masters 0
+
+# Buffer the hold paths left under the margin, then mend setup if the buffers took it
 repair_timing -hold -hold_margin $hold_margin -verbose
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+    hold_masters 1
     repair_timing -setup -setup_margin 2 -verbose
+    hold_masters 0
 }
 set_case_analysis 0 [get_ports scan_en]
 report_slacks eco_hold ${eco_tag}_repaired
