@@ -41,11 +41,12 @@ iverilog -g2012 -o "$out/$bench.vvp" -s "${bench}_tb" \
 timeout 1800 vvp -n "$out/$bench.vvp" $plusarg | tee "$out/run.log"
 grep -q "^$bench: PASS" "$out/run.log" || { echo "$bench: no PASS line" >&2; exit 1; }
 
-# Every scan flop must be on a chain
+# Every scan flop but the spares must be on a chain
 if [ "$bench" = "scan_shift" ]; then
-    flops=$(grep -cE '^\s*SDFH' "$design" || true)
+    flops=$(awk '$1 ~ /^SDFH/ && $2 !~ /^spare_/ {count++} END {print count + 0}' "$design")
+    spares=$(awk '$1 ~ /^SDFH/ && $2 ~ /^spare_/ {count++} END {print count + 0}' "$design")
     chained=$(awk '/^scan_shift: chain [0-9]+ length/ {sum += $5} END {print sum + 0}' "$out/run.log")
-    echo "scan_shift: $chained flops on the chains, $flops scan flops in the netlist"
+    echo "scan_shift: $chained flops on the chains, $flops scan flops in the netlist besides $spares spare flops"
     if [ "$flops" -eq 0 ] || [ "$chained" -ne "$flops" ]; then
         echo "scan_shift: FAIL, the chains do not hold every scan flop" >&2
         exit 1
