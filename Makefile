@@ -83,9 +83,7 @@ ci:
 # Release 1.1 to its final database, then the release 1.2 ECO on it, the own checks on the ECO netlist,
 # its views and its whole sign-off, whose FAIL stops make. Release 1.1 is not signed off again.
 signoff: eco-layout
-	$(MAKE) --no-print-directory eco-checks
-	$(MAKE) --no-print-directory eco-views
-	$(MAKE) --no-print-directory eco-signoff-run
+	$(MAKE) --no-print-directory -j 3 eco-checks eco-views eco-signoff-run
 	$(MAKE) --no-print-directory eco-hold-buffers
 
 # Release 1.1 alone, as released: everything from a clean checkout to GDS and the views, the own checks on

@@ -16,16 +16,22 @@ START_BACKEND ?= $(BACKEND_BUILD)
 .PHONY: eco-src eco-synth eco-bench eco-function eco-layout eco-stages eco-views eco-checks eco-signoff-run \
         eco-hold-buffers
 
-# Patched copy of the RTL, testbench and design file
+# Patched copy of the RTL, testbench and design file, replaced only when its content changes, so that
+# a run that reads it meanwhile never sees it half written
 eco-src:
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb design.json $(ECO_SRC)/
+	@rm -rf $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC).new
+	@cp -r rtl tb design.json $(ECO_SRC).new/
 	@for patch in $(ECO_PATCHES); do \
 	    echo "eco: applying $$patch"; \
-	    patch -s -d $(ECO_SRC) -p1 --fuzz=0 < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	    patch -s -d $(ECO_SRC).new -p1 --fuzz=0 < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
-	@$(PYTHON) scripts/eco_design.py $(ECO_SRC)
+	@$(PYTHON) scripts/eco_design.py $(ECO_SRC).new
+	@sed -i 's|$(ECO_SRC).new/|$(ECO_SRC)/|g' $(ECO_SRC).new/design.json
+	@if diff -rq $(ECO_SRC).new $(ECO_SRC) > /dev/null 2>&1; then \
+	    rm -rf $(ECO_SRC).new; echo "eco: $(ECO_SRC) is up to date"; \
+	else \
+	    rm -rf $(ECO_SRC); mv $(ECO_SRC).new $(ECO_SRC); echo "eco: $(ECO_SRC) written"; fi
 
 # Synthesis of the patched RTL with the frozen script
 eco-synth: eco-src
@@ -69,13 +75,14 @@ eco-stages:
 	klayout -zz -rd def_file=$(FLOW_BUILD)/6_final.def -rd start_def=$(START_FLOW)/6_final.def -rd lefs="$(ECO_LEFS)" \
 	    -rd png=$(FLOW_BUILD)/reports/7_eco_layout.png -rd width=900 -r scripts/eco_image.py
 
-# Hand-off views of the ECO database, with the same checks as release 1.1's
-eco-views: eco-layout
+# Hand-off views of the ECO database, with the same checks as release 1.1's. This and the next three
+# rules work on the ECO database as it stands, so that make signoff can run them side by side.
+eco-views:
 	$(MAKE) --no-print-directory views-only check-abstract-bad check-views-sdc-bad check-model-bad \
 	    FLOW_BUILD=$(ECO_FLOW) VIEW_DB=$(ECO_FLOW)/6_final.odb
 
 # Own checks on the ECO netlist: approved cells and SLVT share, reset, five-cycle path, scan shift
-eco-checks: eco-layout
+eco-checks:
 	$(MAKE) --no-print-directory check-cells-eco xcheck-final west-east-final scan-shift-final \
 	    FLOW_BUILD=$(ECO_FLOW) FINAL_NETLIST=$(ECO_FLOW)/6_final.v BUILD=$(ECO_BUILD)
 
@@ -83,10 +90,10 @@ check-cells-eco:
 	$(call check_cells,$(FLOW_BUILD)/6_final.v)
 
 # Whole sign-off of the ECO database
-eco-signoff-run: eco-layout
+eco-signoff-run:
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT)
 
 # Hold buffers of the ECO database beside release 1.1's
-eco-hold-buffers: eco-layout
+eco-hold-buffers:
 	$(MAKE) --no-print-directory hold-buffers-count FLOW_BUILD=$(START_FLOW)
 	$(MAKE) --no-print-directory hold-buffers-count FLOW_BUILD=$(ECO_FLOW)

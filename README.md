@@ -137,14 +137,17 @@ test command. It prints one line per step and closes with `N passed, N failed`.
 | Command | What it does |
 | --- | --- |
 | `make ci` | bench, coverage and mutants, the reset and latency checks and their failing cases, the flow through scan stitching with the cell, floorplan and early sign-off checks |
-| `make bench` | the twelve testbench runs on the RTL |
+| `make bench` | the twelve testbench runs on the RTL of release 1.1 |
 | `make place` | approved cells, synthesis, floorplan, pins, power grid, placement, scan, detailed placement |
 | `make route` | clock tree, global routing with repair, antennas, detailed routing and fill |
 | `make final` | database, netlist, DEF, GDS and picture of the repaired design (`ROUTED_REPAIR=0` takes the routed design) |
 | `make eco` | the routed repair on extracted parasitics (clock drivers, slew, setup, hold) in two rounds; each keeps the routed design when nothing misses and otherwise routes the whole design again on its guides |
 | `make views` | LEF, SS, FF and TT timing models, netlists, SPEF, standalone SDC, pin table and cell list of the final database |
-| `make signoff` | everything from a clean checkout to GDS, the own checks on the final netlist, the views, and the whole `signoff run`, which stops make on SIGNOFF FAIL |
-| `make release` | the release bars of `signoff run --release` on the final database |
+| `make eco-bench`, `make eco-function` | the testbench, and coverage and mutants, on the patched RTL of release 1.2 (`build/eco/src`) |
+| `make eco-layout` | release 1.1's final database, then the release 1.2 ECO on it in `build/eco/flow/`: netlist patch, spare clusters, hold repair, incremental route, final views |
+| `make signoff` | release 1.1 to its final database, the ECO, the own checks on the ECO netlist, its views, and the whole `signoff run` of `signoff/dace_csg_eco.toml`, which stops make on SIGNOFF FAIL |
+| `make release` | the release bars of `signoff run --release` on the ECO database |
+| `make signoff-base`, `make release-base` | release 1.1 alone, as it was released: its own checks, views and sign-off under `signoff/dace_csg.toml` |
 
 Stages keep their databases under `build/flow/` and run again only when the
 content of their inputs changes. Make `build/` a link to a folder of your
@@ -176,6 +179,7 @@ own under `/var/cache` if you want results to outlive the checkout.
 | `stall` | the north port held off for hundreds of cycles with IDs free |
 | `window` | window and hash changes between traffic phases, a mask set with no solution, pollution of every set |
 | `ring` | register reset values, frame forwarding, dropped and truncated frames |
+| `ring+halt` (release 1.2) | the `ring` run, then halt on error: every event kind, the north port stalled at the halt, resume, an event and a resume in one cycle, the log full, each reset while halted, and no halt with the enables at 0 |
 | `reset_core`, `reset_ring`, `reset_step` | each reset alone and both together at 50 ns, in mid-traffic, stepped over a ring-to-core transfer |
 | `engines` | seeds, store share, repeats, set order and writes while the engines run |
 
