@@ -59,7 +59,7 @@ eco-stages:
 	$(call stage,7_1_netlist,flow/eco_netlist.tcl scripts/eco_cones.py $(SETUP) $(CORE_SDC) $(START_FLOW)/6_final.odb \
 	    $(START_FLOW)/1_synth.v $(FLOW_BUILD)/1_synth.v,ECO_OLD_SYNTH=$(START_FLOW)/1_synth.v ECO_NEW_SYNTH=$(FLOW_BUILD)/1_synth.v \
 	    ECO_OUT_DB=$(FLOW_BUILD)/7_1_netlist.odb $(ECO_RUN) flow/eco_netlist.tcl)
-	$(PYTHON) scripts/eco_except.py $(FLOW_BUILD)/7_1_netlist_removed.txt $(FLOW_BUILD)/7_1_netlist_registers.txt \
+	$(PYTHON) scripts/eco_except.py $(FLOW_BUILD)/7_1_netlist_removed.txt $(FLOW_BUILD)/7_1_netlist_added.txt \
 	    $(FLOW_BUILD)/eco_except.toml
 	@cmp -s $(FLOW_BUILD)/eco_except.toml signoff/dace_csg_eco_except.toml || { \
 	    diff signoff/dace_csg_eco_except.toml $(FLOW_BUILD)/eco_except.toml | head; \
