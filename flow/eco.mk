@@ -66,8 +66,8 @@ eco-stages:
 	    echo "eco: signoff/dace_csg_eco_except.toml differs from the netlist patch; copy $(FLOW_BUILD)/eco_except.toml over it"; exit 1; }
 	$(call stage,7_2_hold,flow/eco_hold.tcl flow/eco_spares.tcl flow/eco_route.tcl $(SETUP) $(CORE_SDC) \
 	    $(START_FLOW)/6_final.odb $(START_BACKEND)/6_final.spef $(FLOW_BUILD)/7_1_netlist.odb,ECO_ROUND=1 $(ECO_RUN) flow/eco_hold.tcl)
-	$(call stage,7_3_repair,flow/eco_hold.tcl flow/eco_route.tcl $(SETUP) $(CORE_SDC) $(START_FLOW)/6_final.odb \
-	    $(FLOW_BUILD)/7_2_hold.odb,ECO_ROUND=2 $(ECO_RUN) flow/eco_hold.tcl)
+	$(call stage,7_3_repair,flow/eco_repair.tcl flow/eco_route.tcl $(SETUP) $(CORE_SDC) $(START_FLOW)/6_final.odb \
+	    $(FLOW_BUILD)/7_2_hold.odb,$(ECO_RUN) flow/eco_repair.tcl)
 	$(call stage,6_final,flow/final.tcl flow/layout_image.py $(SETUP) $(CORE_SDC) $(FLOW_BUILD)/7_3_repair.odb,\
 	    FINAL_SOURCE=$(FLOW_BUILD)/7_3_repair.odb $(BACKEND_RUN) flow/final.tcl)
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb CHECK_SPEF=$(BACKEND_BUILD)/6_final.spef $(OPENROAD) -no_init -exit scripts/clock_groups.tcl \
