@@ -2,7 +2,7 @@
 #
 # Repairs what round 1 (flow/eco_hold.tcl) left on its own extraction and routes the changed nets,
 # or keeps the routed design when nothing misses (7_3_repair.odb). Cells of the earlier rounds keep
-# their width, so the resizer's new sizes of another width are put back.
+# their place, so a new size of another width stays only where the cell can grow into free sites.
 source flow/setup.tcl
 source flow/eco_route.tcl
 set start_time [clock seconds]
@@ -181,24 +181,46 @@ remove_fillers
 set swapped [hold_swaps $hold_margin]
 report_slacks eco_hold ${eco_tag}_swapped
 
-# Put back the master of every earlier cell that the resizer gave another width, since a new width
-# would move the cell off its place; a new flavour of the same width stays
+# Keep a new size of an earlier cell only where the wider cell fits at its place, growing into free
+# sites of its row, since the cell must not move; put the old master back elsewhere
 proc keep_footprints {} {
     global before
+    set block [ord::get_db_block]
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+    set core [$block getCoreArea]
     set kept 0
-    foreach inst [[ord::get_db_block] getInsts] {
+    set grown 0
+    foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![info exists before($name)]} {
             continue
         }
         set master [lindex $before($name) 0]
-        if {$master ne [[$inst getMaster] getName]
-                && [[[ord::get_db] findMaster $master] getWidth] != [[$inst getMaster] getWidth]} {
+        set old_width [[[ord::get_db] findMaster $master] getWidth]
+        if {$master eq [[$inst getMaster] getName] || $old_width == [[$inst getMaster] getWidth]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set fits [expr {[$box xMax] <= [$core xMax]}]
+        foreach entry [dict get $rows [$box yMin]] {
+            lassign $entry x0 x1 other
+            if {$other ne $name && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+                set fits 0
+                break
+            }
+        }
+        if {$fits} {
+            incr grown
+        } else {
             $inst swapMaster [[ord::get_db] findMaster $master]
             incr kept
         }
     }
-    puts "eco_hold: $kept resized cells put back to their width"
+    puts "eco_hold: $grown resized cells grown in place, $kept put back to their width"
 }
 
 # Repair slew and capacitance, then buffer the hold paths left under the margin, then mend setup
