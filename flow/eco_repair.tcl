@@ -192,7 +192,7 @@ proc keep_footprints {} {
         dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
     }
     set core [$block getCoreArea]
-    set kept 0
+    set kept {}
     set grown 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -217,10 +217,11 @@ proc keep_footprints {} {
             incr grown
         } else {
             $inst swapMaster [[ord::get_db] findMaster $master]
-            incr kept
+            lappend kept $inst
         }
     }
-    puts "eco_hold: $grown resized cells grown in place, $kept put back to their width"
+    puts "eco_hold: $grown resized cells grown in place, [llength $kept] put back to their width"
+    return $kept
 }
 
 # Repair slew and capacitance, then buffer the hold paths left under the margin, then mend setup
@@ -229,7 +230,20 @@ keep_footprints
 repair_timing -hold -hold_margin $hold_margin -verbose
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
     repair_timing -setup -setup_margin 2 -verbose
-    keep_footprints
+    set put_back [keep_footprints]
+
+    # Repair setup once more with the cells that could not grow held at their size, so that the
+    # resizer finds another move on their paths
+    if {[llength $put_back] > 0 && [sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+        foreach inst $put_back {
+            $inst setDoNotTouch 1
+        }
+        repair_timing -setup -setup_margin 2 -verbose
+        foreach inst $put_back {
+            $inst setDoNotTouch 0
+        }
+        keep_footprints
+    }
 }
 set_case_analysis 0 [get_ports scan_en]
 report_slacks eco_hold ${eco_tag}_repaired
