@@ -928,11 +928,23 @@ guides by hand (their pins' routing cells on M1 to M4 and the box around
 their pins on M2 to M4), and every other net keeps its wires and its stored
 guides. No global route runs in the ECO's sessions, because it would give
 new guides to nets whose stored wires the detailed router then reads against
-them, and no extraction runs before the route, because extraction drops the
-router's patches from the stored wires. A net on which the detailed router
-stops without pin access (DRT-1231) also loses its wires, and the route runs
-again. Round 1 reads the start database's parasitics from
-``build/backend/6_final.spef``. Earlier attempts on this block, which
-extracted in the same session and then ran a global route or the detailed
-router on the edited design, ended with 0.9 to 2.1 million router
-violations.
+them, and no extraction runs before the route, because extraction rewrites
+the stored wires. While the router works, the 135 clock nets that carry the
+tree's non-default rule lose it, and they get it back afterwards: with the
+rule on, the stored clock wires of release 1.1 read back with about 460
+spacing violations that sign-off's checks, which know no such rule, do not
+find, and the router's later passes chased them across the block without
+converging (``runs/r17_route_proof.rst``). The router runs up to seven
+passes and ends early once nothing is left. A violation left on a net that
+the ECO routed fails the stage. A net on which the router stops without pin
+access (DRT-1231) also loses its wires, and the route runs again.
+
+Round 1 reads the start database's parasitics from
+``build/backend/6_final.spef``, and round 2 its own extraction of round 1.
+A cell of release 1.1 must not move. Round 1 holds cells at their size
+while ``repair_design`` runs (its name test, which looks for ``eco_`` at the
+start of the full name, held the patch's cells too, since they sit in their
+modules), and its hold repair only adds buffers. Round 2 lets the resizer
+size every cell and keeps a new size of an earlier cell only where the wider
+cell fits at its place, growing into free sites of its row; elsewhere the
+old master goes back and setup is repaired once more with that cell held.

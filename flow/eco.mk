@@ -56,6 +56,7 @@ ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220
     asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeregfile_64x64.lef)
 
 eco-stages:
+	@mkdir -p $(BACKEND_BUILD)
 	$(call stage,7_1_netlist,flow/eco_netlist.tcl scripts/eco_cones.py $(SETUP) $(CORE_SDC) $(START_FLOW)/6_final.odb \
 	    $(START_FLOW)/1_synth.v $(FLOW_BUILD)/1_synth.v,ECO_OLD_SYNTH=$(START_FLOW)/1_synth.v ECO_NEW_SYNTH=$(FLOW_BUILD)/1_synth.v \
 	    ECO_OUT_DB=$(FLOW_BUILD)/7_1_netlist.odb $(ECO_RUN) flow/eco_netlist.tcl)
