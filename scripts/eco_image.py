@@ -58,12 +58,19 @@ eco_die, eco = read_def(def_file)
 if eco_die != die:
     raise RuntimeError(f"eco_image: the die {eco_die} differs from the start's {die}")
 
+# Tell the netlist patch's cells by name: gates named eco_ inside their module, and new registers,
+# which keep their synthesis names with the register kind after a '$_'
+def is_patch(name):
+    leaf = name.replace("\\", "").split("/")[-1]
+    return leaf.startswith("eco_") or "$_" in leaf
+
+
 # Sort the added cells by name, and find the removed ones
 added = [name for name in eco if name not in start]
 groups = [
     ("spare cells", 0x1f5fd0, [name for name in added if name.startswith("spare_")]),
-    ("functional patch", 0xe07000, [name for name in added if name.startswith("eco_")]),
-    ("other added cells", 0x10a040, [name for name in added if not name.startswith(("spare_", "eco_"))]),
+    ("functional patch", 0xe07000, [name for name in added if is_patch(name)]),
+    ("other added cells", 0x10a040, [name for name in added if not name.startswith("spare_") and not is_patch(name)]),
 ]
 removed = [name for name in start if name not in eco]
 macros = [(name, box) for name, (master, box) in start.items() if master in blocks]
