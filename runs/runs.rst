@@ -24,6 +24,8 @@ R13  4970f75 make signoff, stopped in routing   -7.8       -7.8    -0.9      0  
 R14  49ae751 make signoff, SIGNOFF FAIL         +10.9      0       -7.5      0        0        7,817 um2 cells
 R15  a53a020 make signoff, PASS after record    +8.2       0       +1.0      0        0        7,817 um2 cells
 R16  29b7478 make signoff, SIGNOFF PASS (1.1)   +8.2       0       +1.0      0        0        7,817 um2 cells
+R17  29b7478 ECO route trial on R16, 80 nets    n/a        n/a     n/a       n/a      512      n/a
+R18  @C18@ @S18@ @W18@ 0       @H18@ 0        0        @A18@
 ==== ======= ================================== ========== ======= ========= ======== ======== ================
 
 R02 and R03 were built from the working tree of the commit named, before the
@@ -66,6 +68,12 @@ R16 is one uninterrupted ``make signoff`` of a clean clone of 29b7478 (the
 design files of a53a020 and R15's record) with the locked files beside it,
 followed on the same build by ``signoff run --record`` and ``make
 release``. It is release 1.1, and its figures equal R15's.
+
+R17 is a set of trials of the incremental route on R16's final database in
+sessions of their own (``r17_route_proof.rst``); its DRC column is the
+router's own count after its first pass, and no database was kept. R18 is
+release 1.2, the ECO on R16's build in R16's clone (``r18_release.rst``);
+its figures are sign-off's.
 
 ``signoff.csv`` beside this file holds the main figures of R16 as the
 ``signoff run --record`` of that run wrote them; the record check compares

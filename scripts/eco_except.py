@@ -32,5 +32,7 @@ with open(output_path, "w") as handle:
     handle.write("except = [\n")
     for name in removed + registers:
         handle.write(f'    "{name}",\n')
+    handle.write("    # the spare flops, which are added with their clock pins tied low\n")
+    handle.write('    "spare_*_flop",\n')
     handle.write("]\n")
 print(f"eco_except: {len(removed)} removed cells and {len(registers)} new registers in {output_path}")

@@ -17,7 +17,7 @@ gds = "$flow/6_final.gds"
 [frozen]
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.2 adds the halt-on-error logic, spare clusters and hold buffers to release 1.1 as a routed ECO"
+reason = "release 1.2 adds the halt-on-error logic, spare clusters and hold buffers to release 1.1 as a routed ECO; the exceptions are the gates that the patch leaves dead, its new registers, and the spare flops, whose clock pins are tied low"
 
 # Power from the sustained workload, inside the window that the testbench prints
 [power]
