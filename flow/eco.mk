@@ -19,19 +19,19 @@ START_BACKEND ?= $(BACKEND_BUILD)
 # Patched copy of the RTL, testbench and design file, replaced only when its content changes, so that
 # a run that reads it meanwhile never sees it half written
 eco-src:
-	@rm -rf $(ECO_SRC).new
-	@mkdir -p $(ECO_SRC).new
-	@cp -r rtl tb design.json $(ECO_SRC).new/
-	@for patch in $(ECO_PATCHES); do \
+	@mkdir -p $(ECO_BUILD)
+	@copy=$$(mktemp -d $(ECO_BUILD)/src.XXXXXX); \
+	cp -r rtl tb design.json $$copy/; \
+	for patch in $(ECO_PATCHES); do \
 	    echo "eco: applying $$patch"; \
-	    patch -s -d $(ECO_SRC).new -p1 --fuzz=0 < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	@$(PYTHON) scripts/eco_design.py $(ECO_SRC).new
-	@sed -i 's|$(ECO_SRC).new/|$(ECO_SRC)/|g' $(ECO_SRC).new/design.json
-	@if diff -rq $(ECO_SRC).new $(ECO_SRC) > /dev/null 2>&1; then \
-	    rm -rf $(ECO_SRC).new; echo "eco: $(ECO_SRC) is up to date"; \
+	    patch -s -d $$copy -p1 --fuzz=0 < $$patch || { echo "eco: $$patch does not apply"; rm -rf $$copy; exit 1; }; \
+	done; \
+	$(PYTHON) scripts/eco_design.py $$copy || { rm -rf $$copy; exit 1; }; \
+	sed -i "s|$$copy/|$(ECO_SRC)/|g" $$copy/design.json; \
+	if diff -rq $$copy $(ECO_SRC) > /dev/null 2>&1; then \
+	    rm -rf $$copy; echo "eco: $(ECO_SRC) is up to date"; \
 	else \
-	    rm -rf $(ECO_SRC); mv $(ECO_SRC).new $(ECO_SRC); echo "eco: $(ECO_SRC) written"; fi
+	    rm -rf $(ECO_SRC); mv $$copy $(ECO_SRC); echo "eco: $(ECO_SRC) written"; fi
 
 # Synthesis of the patched RTL with the frozen script
 eco-synth: eco-src
