@@ -166,13 +166,14 @@ are the testbench's plusargs (``+test=NAME``), as listed in the README.
      - high
      - Reroute only the nets whose pins changed or moved, with an
        incremental global route, then extract and repair once more.
-     - Open. An incremental stage routed 986 of 59,578 nets on R08's routed
-       database and the detailed router ended with 2.08 million violations
-       and a crash. A hold round of 36 cells and 72 nets on R10's repaired
-       database stood at 1.9 million violations at 80% of the router's first
-       pass. The stage still routes the whole block (``runs/r10_outline.rst``).
-       R16's routed database, opened unchanged, read back with 185
-       violations at 40% of that pass (``runs/r16_release.rst``).
+     - Release 1.2's ECO route (J3): in R18 the two rounds routed 389 and
+       15 nets around the stored wires, 812 nets changed in all against
+       56,368, and sign-off read 0 router and DRC violations
+       (``runs/r18_release.rst``). Release 1.1's own routed repair stage
+       is frozen as released and still routes the whole block. Earlier
+       attempts: 986 nets on R08's database (2.08 million violations and a
+       crash), 72 nets on R10's (1.9 million), ``runs/r17_route_proof.rst``
+       for the cause.
    * - H2
      - Release 1.0 names a commit whose README and record describe run R05,
        and its release and record runs came from another database.

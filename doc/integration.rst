@@ -244,8 +244,9 @@ gives the cycles.
 
 The ECO brings the block's own hold slack to at least +6 ps at FF and SS in
 both modes, so that the 4 to 6 ps that flat chip timing has taken from a
-block's hold is covered. Use the figures of the release 1.2 run in the
-README, not release 1.1's.
+block's hold is covered: sign-off of release 1.2 (run R18) reads +8.8 ps at
+FF and +19.9 ps at SS in ``func`` and ``shift``, against +1.0 and +12.8 ps in
+release 1.1, with setup at +7.1 ps at SS.
 
 Spare cells
 ~~~~~~~~~~~

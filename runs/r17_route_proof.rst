@@ -30,6 +30,7 @@ R17B        up to 64                     512 after pass 0                       
 R17C        3 (passes 0 to 2)            512, 483                                       DRT-1231 in
                                                                                         pass 2
 R17D        1 (pass 0)                   512, 44 of them on the 80 routed nets          judged, failed
+R17E        up to 7, clock rules off     47, 15, 10, 0                                  0 violations
 =========== ============================ ============================================== ==============
 
 Pass 0 took 18 to 21 minutes and pass 1 about 23, each over the whole block,
@@ -81,7 +82,19 @@ Fix that followed
 
 The ECO route takes the non-default rules off the 135 clock nets that carry
 one while the router works and puts them back after, runs up to seven
-passes, and fails on any violation left on a net that it routed. The method
-was then used on release 1.2's ECO itself (run R18, 389 nets, 0 router
-violations after six passes in 21.6 minutes). It was not run again on this
-40-buffer edit before R18.
+passes, and fails on any violation left on a net that it routed. R17E is
+that route on the same 40-buffer edit, at 8 threads beside a sign-off run.
+It ran after release 1.2's own rounds (R18), which had already used it.
+
+=================================== ===================
+Figure                              R17E
+=================================== ===================
+nets rerouted by the stage          80 of 56,316
+violations by pass                  47, 15, 10, 0
+detailed route                      28.9 min, 24.6 GB
+setup at SS before / after (ps)     +8.2 / +8.2
+hold at FF before / after (ps)      +1.0 / +2.8
+=================================== ===================
+
+The slack after the route is the session's own extraction of the routed
+design. The database was not run through sign-off.

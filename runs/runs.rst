@@ -25,7 +25,7 @@ R14  49ae751 make signoff, SIGNOFF FAIL         +10.9      0       -7.5      0  
 R15  a53a020 make signoff, PASS after record    +8.2       0       +1.0      0        0        7,817 um2 cells
 R16  29b7478 make signoff, SIGNOFF PASS (1.1)   +8.2       0       +1.0      0        0        7,817 um2 cells
 R17  29b7478 ECO route trial on R16, 80 nets    n/a        n/a     n/a       n/a      512      n/a
-R18  @C18@ @S18@ @W18@ 0       @H18@ 0        0        @A18@
+R18  0751630 ECO on R16, release 1.2            +7.1       0       +8.8      0        0        7,890 um2 cells
 ==== ======= ================================== ========== ======= ========= ======== ======== ================
 
 R02 and R03 were built from the working tree of the commit named, before the
