@@ -11,13 +11,14 @@ rounds with the incremental route, the final stage, then the own checks,
 views and sign-off. Release 1.1's base build took 6 h 33 min on this
 machine in R16; a new clone would add it.
 
-The ECO stages needed four starts of ``make eco-layout``, each resuming from
-the stages already built: round 2 first stopped in ``repair_design``
-(RSZ-3006, an ECO cell held dont_touch), then left setup at -14.2 ps after
-putting back a resized cell that could not grow in place, and the final
-stage then stopped on a missing backend folder. Each fix went into the flow
-(commits 4685972, 4f2383a, 11ff63c, a668c4d) before the stage ran again;
-round 1 and the netlist patch were not run again.
+The ECO stages needed five starts of ``make eco-layout``, each resuming from
+the stages already built. Round 2 first stopped in ``repair_design``
+(RSZ-3006: its name test held the patch's cells dont_touch), was stopped
+twice while its repair put back resized cells that could have grown in
+place and then left setup at -14.2 ps, and the final stage then stopped on
+a missing backend folder. Each fix went into the flow (commits 4685972,
+4f2383a, 11ff63c, a668c4d) before the stage ran again; round 1 and the
+netlist patch ran once.
 
 Stages
 ------
@@ -98,8 +99,20 @@ record run came first.
    written). An earlier start of this run, stopped after the frozen check,
    had failed it on the 47 spare flops as added clock sinks; they were
    added to the exceptions (commit 8f361e8).
-2. ``make signoff THREADS=12`` (from 20:18): @MAKESIGNOFF@
-3. ``make release THREADS=12``, beside item 2: @MAKERELEASE@
+2. ``make signoff THREADS=12`` (from 20:18): every stage up to date, the own checks, views
+   and ``signoff run`` side by side (20:25 to 20:54, after one start at
+   20:18 stopped when ``make release`` shared its patched copy, commit
+   0751630): SIGNOFF PASS, 30 passed, the lock, frozen (7 of 7), record (19
+   of 19) and goals (9 of 9) among them; not applicable: antenna, rebuilt,
+   levels, faults. Own checks on the ECO netlist: ``check_cells`` PASS (0
+   refused, SLVT 0.8%, 448 of 55,964), ``reset_xcheck`` PASS,
+   ``west_east`` PASS (5 cycles), ``scan_shift`` PASS (8,915 flops on nine
+   chains, six of them one flop longer, and 47 spare flops outside them).
+   Views written and checked, pin table equal to ``doc/pin_table.txt``.
+   Hold buffers: 1,919 in release 1.1 and 1,933 in release 1.2, over 1,317
+   and listed in ``signoff/pending``, so make went on (exit 0).
+3. ``make release THREADS=12``, beside item 2: every stage up to date, ``signoff run
+   --release`` (to 20:46): SIGNOFF PASS, 30 passed, release bars held.
 
 Sign-off's figures (record run):
 
