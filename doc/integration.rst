@@ -79,7 +79,9 @@ reset. ``req_valid`` stays 0 after a core reset until the model has swept its
 memories (256 cycles) and software has armed it again. After ``rst_ring_n``
 rises, the ring node waits for ``ring_in_valid`` low before it takes a frame.
 A ring access that is pending at a core reset is answered with status 3 and is
-not executed.
+not executed. An access whose last byte arrives up to three ``clk_ring``
+cycles before the core domain leaves reset can reach the core side only after
+it, and is then executed as usual with status 0.
 
 Port timing
 -----------
@@ -88,14 +90,17 @@ The budgets below are the block's sign-off limits. Each is given against the
 clock of its interface, and the last column is what the period leaves inside
 the block after the external delay and the 30 ps setup uncertainty.
 
-========= ============ ============ ================= ================== =============
-Interface Ports        Clock        Input delay (ns)  Output delay (ns)  Inside (ps)
-========= ============ ============ ================= ================== =============
-West      ``obs_*``    ``clk_core`` 0 to 0.445                           636
-East      ``ann_*``    ``clk_core``                   0 to 0.555         526
-North     ``req_*``    ``clk_core`` 0 to 0.500        0 to 0.500         581
-South     ``ring_*``   ``clk_ring`` 0 to 4.0          0 to 4.0           5,970
-========= ============ ============ ================= ================== =============
+=========== =================================== ============= ================ ================= ===========
+Interface   Ports                               Clock         Input delay (ns) Output delay (ns) Inside (ps)
+=========== =================================== ============= ================ ================= ===========
+West        ``obs_*``                           ``clk_core``  0 to 0.445                         636
+East        ``ann_*``                           ``clk_core``                   0 to 0.555        526
+North       ``req_*``                           ``clk_core``  0 to 0.500       0 to 0.500        581
+South       ``ring_*``                          ``clk_ring``  0 to 4.0         0 to 4.0          5,970
+Scan, func  ``scan_in[7:0]``, ``scan_out[7:0]`` ``clk_core``  0 to 0.555       0 to 0.555        526
+Scan, func  ``scan_in[8]``, ``scan_out[8]``     ``clk_ring``  0 to 5.0         0 to 5.0          4,970
+Scan, shift ``scan_in``, ``scan_out``           chain's clock 0 to 5.0         0 to 5.0          4,970
+=========== =================================== ============= ================ ================= ===========
 
 Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 3 fF load. The
 minimum delays are 0, so an input may change right at the clock edge at the
@@ -105,7 +110,7 @@ a register. The valid outputs ``ann_valid``, ``req_valid`` and
 ``ring_out_valid`` are each a register ANDed with the synchronized reset of
 its domain, so that they fall as soon as the domain enters reset.
 ``req_ready`` reaches the north buffer's load enables through a few gates.
-The clocks, resets and scan ports carry no budget.
+The clocks and resets carry no budget.
 
 Power
 -----
@@ -294,8 +299,9 @@ verdicts even though the cache may be right.
   engine request that the cluster handled after that requester's fill.
 - A request that repeats a line that is still being filled is reported as a
   hit.
-- The cluster's sets in a new window are invalid, and every earlier request of
-  the block has completed, before software arms the model.
+- The cluster's sets in a new window are invalidated after the sweep has ended,
+  and every earlier request of the block has completed, before software arms
+  the model.
 - The west stream never waits. Records may come in every cycle.
 - The trace fabric takes a record in every cycle in which ``ann_valid`` is 1,
   exactly five cycles after the record was accepted, and ignores

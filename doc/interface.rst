@@ -90,7 +90,10 @@ A reset of the core domain alone does the following.
   whether it reached the core side before or during the reset, is not
   executed. The core side answers it with status 3 (aborted), and takes a
   new access only after the ring side has withdrawn that request. An access
-  that the core had already executed before the reset stays done.
+  that the core had already executed before the reset stays done. An access
+  whose last byte arrives up to three ``clk_ring`` cycles before the core
+  domain leaves reset can reach the core side only after it, and is then
+  executed as usual with status 0.
 - The ring node and the ring side of the bridge are not affected.
 
 A reset of the ring domain alone does the following.
@@ -261,11 +264,12 @@ For a writeback record with ID *i*:
    victim line (victim tag and stored set): writeback mismatch.
 #. Otherwise: match.
 
-An other-requester record gets verdict other. If its line address lies in
-the tracked slice and window, it marks that set polluted. A set stays
-polluted until the next model sweep. A snapshot record gets snapshot match or
-snapshot mismatch, and a record of a reserved kind gets malformed. These
-three kinds do not look at bits [11:4].
+An other-requester record gets verdict other. If its line address lies in the
+tracked slice and window, it marks that set polluted. A set stays polluted
+until the next model sweep. A record judged while a sweep runs marks no set,
+so invalidate the cluster's sets in the new window after the sweep has ended.
+A snapshot record gets snapshot match or snapshot mismatch, and a record of a
+reserved kind gets malformed. These three kinds do not look at bits [11:4].
 
 Retirement
 ~~~~~~~~~~
@@ -289,20 +293,21 @@ Timeouts
 When ``AGE_LIMIT`` is not 0, an ID that stays in use too long is logged once
 with verdict 0x7 and counted in ``TIMEOUT_COUNT``. With *T* = 64 times
 ``AGE_LIMIT`` cycles, the entry is written when the ID has been in use for
-more than *T* and at most 2 *T* + 512 cycles. A timeout is counted even when
-the log is full. The window holds while mismatch entries leave the log free
-in at least half the cycles, because a mismatch entry goes first. The ID stays in use, so a late
-record is still judged against its own prediction. Writing the ID to
-``ID_CLEAR`` frees it.
+more than *T* and at most 2 *T* + 512 cycles. An ID that is in use when
+``AGE_LIMIT`` is written times out at most 2 *T* + 512 cycles after the write.
+A timeout is counted even when the log is full. The window holds while
+mismatch entries leave the log free in at least half the cycles, because a
+mismatch entry goes first. The ID stays in use, so a late record is still
+judged against its own prediction. Writing the ID to ``ID_CLEAR`` frees it.
 
 Counters
 ~~~~~~~~
 
-The checker counts accepted records by kind, whatever their verdict. The
-fill, hit and writeback counts are the ones that a snapshot is compared with,
-and each includes every record accepted before the snapshot. A counter clear
-written through the ring in the same cycle as a record's update leaves the
-counter at 0.
+The checker counts accepted records by kind, whatever their verdict. The fill,
+hit and writeback counts are the ones that a snapshot is compared with, and
+each includes every record accepted before the snapshot. A counter clear
+written through the ring in the same cycle as an update leaves the counter at
+0.
 
 Halt on error
 ~~~~~~~~~~~~~
@@ -416,9 +421,9 @@ The model clears its tags and pseudo-LRU state (a sweep, 256 cycles) after
 every core reset and after every accepted write of ``MODEL_SELECT`` or a
 ``HASH_MASK`` register. The sweep also clears the polluted marks. After the
 sweep the model waits until ``CONTROL.arm`` is written, and no engine issues
-until then. Arm the model only after the cluster's sets in the new window
-have been invalidated and every earlier request of this block has completed,
-because the model starts from invalid lines.
+until then. Arm the model only after the cluster's sets in the new window have
+been invalidated after the sweep has ended and every earlier request of this
+block has completed, because the model starts from invalid lines.
 
 Writes to ``MODEL_SELECT`` and to the ``HASH_MASK`` registers are accepted
 only while every engine's run bit is 0 and no request is between the
@@ -434,7 +439,8 @@ correction vectors so that the hash equals the target.
 
 - Set index: ``(SET_BASE & ~SET_MASK) | (sequence & SET_MASK)``, where the
   sequence counts up by one each request in sequential mode and is taken from
-  the engine's LFSR in random mode.
+  the engine's LFSR in random mode. The sequence starts at 0 after a core
+  reset and continues across stops, seed writes and target changes.
 - Tag before correction: ``(TAG_BASE & ~TAG_MASK) | (random & TAG_MASK)``,
   from the engine's LFSR.
 - Correction: with *d* the hash of that address XOR the target slice, the tag
@@ -445,7 +451,14 @@ correction vectors so that the hash equals the target.
   request repeats the line of the engine's previous request, with a new kind.
   The first request after the run bit was 0, after a seed write or after a
   change of ``ENG_TARGET`` is never a repeat, so a repeat never crosses a
-  mask or target change.
+  hash-mask or target change. A repeat may follow a write of ``ENG_SET``,
+  ``ENG_TAG_BASE`` or ``ENG_TAG_MASK``.
+
+A write of ``ENG_SET``, ``ENG_TAG_BASE``, ``ENG_TAG_MASK`` or the set order
+and ratio fields of ``ENG_CTRL`` to a running engine applies from the next
+request that the engine builds, and up to three requests already built are
+sent with the old fields. A stop, a seed write or a target change discards
+them.
 
 Each correction vector *s* changes only tag bits and flips exactly slice bit
 *s* of the hash. The hash solver computes them after every accepted mask
@@ -506,7 +519,7 @@ Registers
 Addresses are byte addresses of 32-bit registers. Bits that are not listed
 read 0 and ignore writes. A write to a read-only register is ignored and
 answered with status 0. An address that is not a multiple of 4, or that holds
-no register, is answered with status 1.
+no register, is answered with status 1. W1 and WO registers read 0.
 
 ======== =================== ==== ======== =======================================================
 Address  Name                Type Reset    Fields
@@ -554,7 +567,7 @@ Note 4: entries that were never written read undefined data.
 Model state 0 is the sweep, 1 is waiting for ``CONTROL.arm`` and 2 is armed.
 ``STATUS`` bit 4 is 1 when the arbiter has no grant in flight, the model
 pipeline is empty and the north port's buffer is empty, all together.
-``REQUEST_COUNT`` counts transfers on the north port.
+``REQUEST_COUNT`` counts a transfer on the north port at the edge after it.
 Writing 1 to ``CONTROL.arm`` in any other state does nothing. The counter
 clear sets every count from 0x0080 to 0x00A4 to 0 apart from ``LOG_COUNT``
 and ``LOG_OVERFLOW``, which the log clear sets to 0.
@@ -570,7 +583,8 @@ Offset Name              Fields
 0x08   ``ENG_SET``       [10:0] ``SET_BASE``, [26:16] ``SET_MASK``
 0x0C   ``ENG_TAG_BASE``  [28:0] ``TAG_BASE``
 0x10   ``ENG_TAG_MASK``  [28:0] ``TAG_MASK``
-0x14   ``ENG_SEED``      LFSR seed, loaded when written; a seed of 0 loads 1
+0x14   ``ENG_SEED``      LFSR seed, loaded when written; reads the value written, and a seed of 0
+                         loads 1
 0x18   ``ENG_COUNT``     requests left, 0 for no limit
 0x1C   ``ENG_ISSUED``    RO, requests sent since reset
 ====== ================= ====================================================================
@@ -592,7 +606,8 @@ Bits     Field
 [63:56]  zero
 ======== ====================================================
 
-The line address field holds ``obs_data[51:12]`` whatever the record kind.
+The request ID and line address fields hold ``obs_data[11:4]`` and
+``obs_data[51:12]`` whatever the record kind.
 
 Accesses that meet
 ~~~~~~~~~~~~~~~~~~
@@ -613,5 +628,7 @@ ring ``ID_CLEAR`` and a record of that ID      the record is judged first, then 
 log write by a record and a log read           the read waits, the entry is written first
 timeout entry and a mismatch entry             the mismatch entry first, the timeout one cycle later
 model or hash write while engines run          refused with status 2
-ring access pending at a core reset            aborted with status 3, not executed
+ring access pending at a core reset            aborted with status 3, not executed, unless it
+                                               reaches the core side only after the reset
+                                               (then executed with status 0)
 ============================================== =================================================
