@@ -303,11 +303,14 @@ judged against its own prediction. Writing the ID to ``ID_CLEAR`` frees it.
 Counters
 ~~~~~~~~
 
-The checker counts accepted records by kind, whatever their verdict. The fill,
-hit and writeback counts are the ones that a snapshot is compared with, and
-each includes every record accepted before the snapshot. A counter clear
-written through the ring in the same cycle as an update leaves the counter at
-0.
+The checker counts accepted records by kind, whatever their verdict. A record
+sampled at the west port at rising edge *n* is counted by kind at edge *n* + 3
+and, with a verdict of 0x8 or above, in ``MISMATCH_COUNT`` at edge *n* + 4.
+The fill, hit and writeback counts are the ones that a snapshot is compared
+with, and each includes every record accepted before the snapshot. A counter
+clear written through the ring in the same cycle as an update leaves the
+counter at 0. The edge after a clear takes no mismatch count, so a clear drops
+both counts of a record or neither.
 
 Halt on error
 ~~~~~~~~~~~~~
@@ -327,10 +330,10 @@ never set and the block works exactly as release 1.1 does. Clearing an
 enable bit does not clear a flag that is already set.
 
 The flag is set one edge after the event is counted. A record sampled at the
-west port at rising edge *n* gets its verdict in the checker at edge *n* + 3,
-is counted and logged at edge *n* + 4, and sets the flag at edge *n* + 5,
-the edge at which it appears on the east port. A ``STATUS`` read executed
-after that edge reads bit 5 as 1.
+west port at rising edge *n* gets its verdict and its kind count in the
+checker at edge *n* + 3, is counted in ``MISMATCH_COUNT`` and logged at edge
+*n* + 4, and sets the flag at edge *n* + 5, the edge at which it appears on
+the east port. A ``STATUS`` read executed after that edge reads bit 5 as 1.
 
 While the flag is set, the arbiter grants no request. The last grant comes
 at the latest at the edge at which the flag is set, which for a record is
