@@ -34,12 +34,14 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
-# Own simulation checks on the RTL
+# Own simulation checks on the RTL, release 1.1's unless CHECK_RTL names a design file
+CHECK_RTL ?= rtl
+
 xcheck:
-	scripts/sim_check.sh reset_xcheck $(BUILD)/checks/reset_xcheck_rtl rtl
+	scripts/sim_check.sh reset_xcheck $(BUILD)/checks/reset_xcheck_rtl $(CHECK_RTL)
 
 west-east:
-	scripts/sim_check.sh west_east $(BUILD)/checks/west_east_rtl rtl
+	scripts/sim_check.sh west_east $(BUILD)/checks/west_east_rtl $(CHECK_RTL)
 
 # The same checks on the final netlist
 FINAL_NETLIST ?= $(FLOW_BUILD)/6_final.v
@@ -55,16 +57,17 @@ scan-shift-final:
 
 # Each check must fail on a bad input: no reset, a wrong latency, no chains
 checks-negative:
-	@if scripts/sim_check.sh reset_xcheck $(BUILD)/checks/negative_reset rtl +skip_reset; then \
+	@if scripts/sim_check.sh reset_xcheck $(BUILD)/checks/negative_reset $(CHECK_RTL) +skip_reset; then \
 	    echo "checks-negative: reset_xcheck passed without a reset"; exit 1; fi
-	@if scripts/sim_check.sh west_east $(BUILD)/checks/negative_latency rtl +expect_cycles=4; then \
+	@if scripts/sim_check.sh west_east $(BUILD)/checks/negative_latency $(CHECK_RTL) +expect_cycles=4; then \
 	    echo "checks-negative: west_east passed a latency of 4"; exit 1; fi
-	@if scripts/sim_check.sh scan_shift $(BUILD)/checks/negative_scan rtl; then \
+	@if scripts/sim_check.sh scan_shift $(BUILD)/checks/negative_scan $(CHECK_RTL); then \
 	    echo "checks-negative: scan_shift passed a design without chains"; exit 1; fi
 	@echo "checks-negative: the three checks failed as they must"
 
-# Every CI step, each counted
-CI_STEPS := function eco-bench xcheck west-east checks-negative ci-flow check-cells-bad check-floorplan-bad \
+# Every CI step, each counted. The RTL steps run on the patched RTL that the release delivers, the flow steps
+# on release 1.1's, which the ECO starts from.
+CI_STEPS := eco-function eco-xcheck eco-west-east eco-checks-negative ci-flow check-cells-bad check-floorplan-bad \
             check-pin-table check-pin-table-bad check-cell-list-bad
 
 ci:

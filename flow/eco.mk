@@ -13,7 +13,7 @@ ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(EC
 START_FLOW ?= $(FLOW_BUILD)
 START_BACKEND ?= $(BACKEND_BUILD)
 
-.PHONY: eco-src eco-synth eco-bench eco-function eco-layout eco-stages eco-views eco-checks eco-signoff-run \
+.PHONY: eco-src eco-synth eco-bench eco-function eco-xcheck eco-west-east eco-checks-negative eco-layout eco-stages eco-views eco-checks eco-signoff-run \
         eco-hold-buffers
 
 # Patched copy of the RTL, testbench and design file, replaced only when its content changes, so that
@@ -44,6 +44,10 @@ eco-bench: eco-src
 # Bench with coverage and mutants on the patched RTL
 eco-function: eco-src
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/eco_function
+
+# Reset, latency and failing-case checks on the patched RTL
+eco-xcheck eco-west-east eco-checks-negative: eco-src
+	$(MAKE) --no-print-directory $(@:eco-%=%) CHECK_RTL=$(ECO_SRC)/design.json BUILD=$(ECO_BUILD)
 
 # Every ECO stage on release 1.1's final database, each in the ECO's own folder
 eco-layout: final eco-synth

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Own simulation checks in Icarus: reset_xcheck, west_east, scan_shift
-#   scripts/sim_check.sh BENCH OUT_DIR [rtl|NETLIST] [PLUSARG]
+#   scripts/sim_check.sh BENCH OUT_DIR [rtl|DESIGN_JSON|NETLIST] [PLUSARG]
 set -euo pipefail
 
 bench="$1"
@@ -13,8 +13,11 @@ mkdir -p "$out"
 
 # Collect the design and its cell models
 models="$platform/verilog/stdcell/asap7sc7p5t_*.v"
-if [ "$design" = "rtl" ]; then
-    sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+if [ "$design" = "rtl" ] || [[ "$design" == *.json ]]; then
+    design_file=design.json
+    [ "$design" = "rtl" ] || design_file="$design"
+    test -f "$design_file" || { echo "$bench: design file $design_file is missing" >&2; exit 1; }
+    sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_file")
     cells="$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 else
     test -f "$design" || { echo "$bench: netlist $design is missing" >&2; exit 1; }
