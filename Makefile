@@ -20,11 +20,11 @@ help:
 	@echo "make xcheck         four-state reset simulation of the RTL in Icarus"
 	@echo "make west-east      west-to-east latency of the RTL in Icarus"
 	@echo "make ci             everything CI runs"
-	@echo "make signoff        release 1.1 to its final database, the release 1.2 ECO on it, its views, checks and sign-off"
+	@echo "make signoff        release 1.1 to its final database, the ECO of release 1.3 on it, its views, checks and sign-off"
 	@echo "make release        the release bars of sign-off on the ECO database"
 	@echo "make signoff-base   release 1.1 alone: the flow to GDS, the views and a full sign-off run"
 	@echo "make release-base   the release bars of sign-off on release 1.1's final database"
-	@echo "make eco-bench      testbench on the patched RTL of release 1.2"
+	@echo "make eco-bench      testbench on the patched RTL of release 1.3"
 
 # Testbench on the RTL
 bench:
@@ -83,7 +83,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Release 1.1 to its final database, then the release 1.2 ECO on it, the own checks on the ECO netlist,
+# Release 1.1 to its final database, then the ECO on it, the own checks on the ECO netlist,
 # its views and its whole sign-off, whose FAIL stops make. Release 1.1 is not signed off again.
 signoff: eco-layout
 	$(MAKE) --no-print-directory -j 3 eco-checks eco-views eco-signoff-run

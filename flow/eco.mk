@@ -1,4 +1,4 @@
-# Dace-CSG release 1.2 ECO on release 1.1's final database
+# Dace-CSG ECO on release 1.1's final database
 
 ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src

@@ -1,4 +1,4 @@
-# Dace-CSG release 1.2 hold margin and incremental route
+# Dace-CSG ECO hold margin and incremental route
 #
 # Round 1 takes the patched netlist (7_1_netlist.odb), places the spare clusters, brings hold to the
 # repair margin on the start database's parasitics and routes only the changed nets (7_2_hold.odb).

@@ -1,4 +1,4 @@
-# Dace-CSG release 1.2 netlist patch
+# Dace-CSG ECO netlist patch
 source flow/setup.tcl
 foreach name {ECO_START_DB ECO_OLD_SYNTH ECO_NEW_SYNTH ECO_OUT_DB} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {

@@ -1,4 +1,4 @@
-# Dace-CSG release 1.2 repair of the routed ECO
+# Dace-CSG repair of the routed ECO
 #
 # Repairs what round 1 (flow/eco_hold.tcl) left on its own extraction and routes the changed nets,
 # or keeps the routed design when nothing misses (7_3_repair.odb). Cells of the earlier rounds keep

@@ -17,7 +17,7 @@ gds = "$flow/6_final.gds"
 [frozen]
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.2 adds the halt-on-error logic, spare clusters and hold buffers to release 1.1 as a routed ECO; the exceptions are the gates that the patch leaves dead, its new registers, and the spare flops, whose clock pins are tied low"
+reason = "the ECO adds the halt-on-error logic, the counter-clear mend, spare clusters and hold buffers to release 1.1 as a routed ECO; the exceptions are the gates that the patch leaves dead, its new registers, and the spare flops, whose clock pins are tied low"
 
 # Power from the sustained workload, inside the window that the testbench prints
 [power]
@@ -108,7 +108,7 @@ scheme = "qualified"
 from = ["ring_bridge.core_access_*", "ring_bridge.ring_reply_*"]
 reason = "access and reply holding registers, loaded only on the handshake and read after the synchronized request or acknowledge"
 
-# Release 1.2 goals: hold margin for chip flat timing, a routing change within 5% of the signal nets, and
+# ECO goals: hold margin for chip flat timing, a routing change within 5% of the signal nets, and
 # power within release 1.1's goal in the same workload window
 [[goal]]
 figure = "hold_slack_func_FF_ns"
