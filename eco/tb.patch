@@ -1,3 +1,4 @@
+diff -ruN a/tb/csg_reference.sv b/tb/csg_reference.sv
 --- a/tb/csg_reference.sv
 +++ b/tb/csg_reference.sv
 @@ -122,6 +122,10 @@
@@ -45,6 +46,7 @@
      endfunction
  
    endclass
+diff -ruN a/tb/dace_csg_tb.sv b/tb/dace_csg_tb.sv
 --- a/tb/dace_csg_tb.sv
 +++ b/tb/dace_csg_tb.sv
 @@ -14,6 +14,7 @@
@@ -55,7 +57,7 @@
    localparam bit [15:0] REG_FILL_COUNT = 16'h0080;
    localparam bit [15:0] REG_HIT_COUNT = 16'h0084;
    localparam bit [15:0] REG_WRITEBACK_COUNT = 16'h0088;
-@@ -63,6 +64,18 @@
+@@ -63,6 +64,28 @@
  
    localparam int SLOTS = 8192;
    localparam real RESET_NS = 40.0;
@@ -71,10 +73,20 @@
 +  // Timeouts in the halt run, T = 64 cycles
 +  localparam bit [31:0] HALT_AGE_LIMIT = 32'd1;
 +  localparam int HALT_TIMEOUT_UNIT = 64;
++
++  // Counter clears in a record stream, in clk_core cycles
++  localparam bit [31:0] CONTROL_CLEAR_COUNTERS = 32'h2;
++  localparam int CLEAR_STREAM_CYCLES = 1200;
++  localparam int CLEAR_STOP_MOST = 30;
++  localparam int CLEAR_SETTLE = 20;
++
++  // Pattern slots of the clear run besides the record kinds
++  localparam int SLOT_IDLE = -1;
++  localparam int SLOT_MALFORMED = 5;
  
    typedef bit [7:0] byte_queue_t [$];
  
-@@ -251,6 +264,15 @@
+@@ -251,6 +274,15 @@
    longint west_busy_window = 0;
    bit west_count_window = 1'b0;
  
@@ -90,7 +102,7 @@
    // East port
    east_item_t east_expect [$];
    int west_east_max = 0;
-@@ -445,6 +467,7 @@
+@@ -445,6 +477,7 @@
    function automatic void send_record(west_item_t item, longint accept_edge);
      bit [127:0] data;
      bit [3:0] verdict;
@@ -98,7 +110,7 @@
      east_item_t expectation;
      data = item.data;
      if (item.snapshot_live) begin
-@@ -461,7 +484,17 @@
+@@ -461,7 +494,17 @@
      end
      obs_valid = 1'b1;
      obs_data = data;
@@ -116,7 +128,7 @@
      if (!faults_allowed && verdict >= VERDICT_HIT_MISMATCH) begin
        fail($sformatf("bench: the reference judges %h as %h in a phase without faults", data, verdict));
      end
-@@ -626,6 +659,29 @@
+@@ -626,6 +669,29 @@
      end
    endfunction
  
@@ -146,7 +158,7 @@
    function automatic bit fault_fits(int fault, prediction_t entry, outcome_t outcome);
      case (fault)
        FAULT_FLIP_KIND, FAULT_TAG_HIGH: return entry.tracked;
-@@ -688,6 +744,7 @@
+@@ -688,6 +754,7 @@
      int engine;
      int flip;
      check_request(request);
@@ -154,7 +166,7 @@
      line = request[39:0];
      id = request[52:45];
      engine = int'(request[44:41]);
-@@ -797,6 +854,9 @@
+@@ -797,6 +864,9 @@
      end
      ready = !core_in_reset && rst_core_n && !ready_stall && chance(ready_percent);
      req_ready = ready;
@@ -164,7 +176,7 @@
      if (!core_checks_on || !req_valid || cycle <= core_fall_edge) begin
        return;
      end
-@@ -879,6 +939,8 @@
+@@ -879,6 +949,8 @@
        engine_fresh[e] = 1'b0;
      end
      store_hit_line.delete();
@@ -173,7 +185,7 @@
    endfunction
  
    // Engine registers
-@@ -1022,6 +1084,10 @@
+@@ -1022,6 +1094,10 @@
      return rank == 4;
    endfunction
  
@@ -184,7 +196,7 @@
    function automatic bit [127:0] first_record_choice(int choice);
      case (choice)
        0: return {96'h0, 20'(random_word()), 8'h00, 1'b0, KIND_SNAPSHOT};
-@@ -1257,8 +1323,11 @@
+@@ -1257,8 +1333,11 @@
        hash_ok = data[2];
        busy = data[3];
        empty = data[4];
@@ -198,7 +210,7 @@
        end
      endtask
  
-@@ -1416,8 +1485,8 @@
+@@ -1416,8 +1495,8 @@
        reg_read(REG_INFO, info);
        num_engines = int'(info[7:0]);
        $display("[%0d] INFO %h: %0d engines, version %0d", core_cycle, info, num_engines, info[15:8]);
@@ -209,7 +221,7 @@
        end
      endtask
  
-@@ -2280,7 +2349,7 @@
+@@ -2280,7 +2359,7 @@
        end else begin
          reply = ring_received[0];
          check_reply_form(reply, 1'b0);
@@ -218,7 +230,7 @@
            fail("the reply to the first of two frames is not INFO");
          end
        end
-@@ -2498,7 +2567,7 @@
+@@ -2498,7 +2577,7 @@
  
        // Check that the next access gets its own reply
        ring_access(1'b0, REG_INFO, 32'h0, status, data, replied);
@@ -227,7 +239,7 @@
          fail($sformatf("read of INFO after a withdrawn log read: replied %0d status %0d data %h", replied, status, data));
        end
        drain("after the withdrawn log read");
-@@ -2662,7 +2731,7 @@
+@@ -2662,7 +2741,7 @@
        end
        $display("[%0d] core resets: %0d done, %0d aborted; %0d writes done after the reset, %0d cleared", core_cycle,
                 outcome[0], outcome[1], outcome[2], outcome[3]);
@@ -236,7 +248,7 @@
  
        // Ring reset: a cut frame is never done, a lost reply stays lost, no other register changes
        reg_write(REG_MODEL_SELECT, 32'h0000_0035);
-@@ -3008,6 +3077,380 @@
+@@ -3008,6 +3087,565 @@
        end
      endtask
  
@@ -586,6 +598,191 @@
 +      report_verdicts();
 +    endtask
 +
++    // Schedule records with unknown IDs from an edge, one pattern slot per cycle from a phase of the pattern
++    task automatic schedule_unknown_ids(input int pattern [$], input int phase, input longint first,
++                                        output bit [2:0] kinds [$], output longint edges [$]);
++      int slot;
++      bit [39:0] line;
++      west_item_t item;
++      kinds.delete();
++      edges.delete();
++      for (int i = 0; i < CLEAR_STREAM_CYCLES; i++) begin
++        slot = pattern[(i + phase) % pattern.size()];
++        if (slot == SLOT_IDLE) begin
++          continue;
++        end
++        line = {random_word(), 8'(random_word())};
++        case (slot)
++          int'(KIND_FILL): item = plain_item(completion_record(1'b0, 1'b0, 8'(random_word()), line));
++          int'(KIND_HIT): item = plain_item(completion_record(1'b1, 1'b0, 8'(random_word()), line));
++          int'(KIND_WRITEBACK): item = plain_item(writeback_record(8'(random_word()), line));
++          int'(KIND_OTHER): item = other_item(other_line(1'b0, 8'h00));
++          default: item = malformed_item();
++        endcase
++        west_at(item, first + i);
++        kinds.push_back(item.data[2:0]);
++        edges.push_back(first + i);
++      end
++    endtask
++
++    // Drop the scheduled records after an edge
++    task automatic west_cut(input longint last, input longint stream_end);
++      for (longint edge_number = last + 1; edge_number <= stream_end; edge_number++) begin
++        west_scheduled -= west_slot[int'(edge_number % SLOTS)].size();
++        west_slot[int'(edge_number % SLOTS)].delete();
++      end
++    endtask
++
++    // Read the counts after a clear and find the first record that they include
++    // Every record is counted whole on one side of the clear, so the counts must be those of every record from
++    // one point of the stream on. That point lies between the start of the write and the start of its reply.
++    task automatic check_clear_split(input string what, input bit [2:0] kinds [$], input longint edges [$],
++                                     input longint write_start, input longint reply_edge, output int taken);
++      bit [31:0] fills;
++      bit [31:0] hits;
++      bit [31:0] writebacks;
++      bit [31:0] others;
++      bit [31:0] mismatches;
++      int counted [8];
++      int split;
++      reg_read(REG_FILL_COUNT, fills);
++      reg_read(REG_HIT_COUNT, hits);
++      reg_read(REG_WRITEBACK_COUNT, writebacks);
++      reg_read(REG_OTHER_COUNT, others);
++      reg_read(REG_MISMATCH_COUNT, mismatches);
++      $display("[%0d] %s: FILL_COUNT %0d, HIT_COUNT %0d, WRITEBACK_COUNT %0d, OTHER_COUNT %0d, MISMATCH_COUNT %0d", core_cycle,
++               what, fills, hits, writebacks, others, mismatches);
++
++      // Walk back from the end of the stream, counting the records after each point
++      for (int k = 0; k < 8; k++) begin
++        counted[k] = 0;
++      end
++      split = -1;
++      taken = -1;
++      for (int i = kinds.size(); i >= 0; i--) begin
++        if (i < kinds.size()) begin
++          if (edges[i] < write_start) begin
++            break;
++          end
++          counted[kinds[i]]++;
++        end
++        if (i > 0 && edges[i - 1] > reply_edge) begin
++          continue;
++        end
++
++        // Every record but another requester's is a mismatch
++        if (fills == counted[KIND_FILL] && hits == counted[KIND_HIT] && writebacks == counted[KIND_WRITEBACK]
++            && others == counted[KIND_OTHER]
++            && mismatches == counted[KIND_FILL] + counted[KIND_HIT] + counted[KIND_WRITEBACK] + counted[5] + counted[6] + counted[7]) begin
++          split = i;
++          break;
++        end
++      end
++      if (split < 0) begin
++        fail($sformatf("%s: FILL_COUNT %0d, HIT_COUNT %0d, WRITEBACK_COUNT %0d, OTHER_COUNT %0d and MISMATCH_COUNT %0d after a counter clear are not the counts of the records from any one point on, between edges %0d and %0d",
++                       what, fills, hits, writebacks, others, mismatches, write_start, reply_edge));
++      end else if (split == 0 || split == kinds.size()) begin
++        fail($sformatf("%s: the counter clear fell outside the stream of records", what));
++      end else begin
++        taken = int'(kinds[split - 1]);
++        $display("[%0d] %s: the clear took the record of kind %0d at edge %0d and left the one of kind %0d at edge %0d", core_cycle,
++                 what, kinds[split - 1], edges[split - 1], kinds[split], edges[split]);
++      end
++    endtask
++
++    // Write a counter clear while a pattern of records runs, then stop the records soon after the reply
++    task automatic clear_in_stream(input string what, input int pattern [$], input int phase, input int stop_after,
++                                   output int taken);
++      bit [2:0] kinds [$];
++      longint edges [$];
++      longint first;
++      longint write_start;
++      longint reply_edge;
++      longint last;
++
++      // Start the stream on a clk_ring edge, so that the phase alone moves the pattern under the clear
++      @(negedge clk_ring);
++      first = core_cycle + 2;
++      schedule_unknown_ids(pattern, phase, first, kinds, edges);
++      write_start = core_cycle;
++      fork
++        reg_write(REG_CONTROL, CONTROL_CLEAR_COUNTERS);
++        begin
++          while (!ring_in_frame && core_cycle < write_start + CLEAR_STREAM_CYCLES) begin
++            @(negedge clk_core);
++          end
++          reply_edge = core_cycle;
++          wait_core(stop_after);
++
++          // The records of the next two edges may already be on their way to the port
++          last = core_cycle + 2;
++          west_cut(last, first + CLEAR_STREAM_CYCLES - 1);
++        end
++      join
++      wait_core(CLEAR_SETTLE);
++      $display("[%0d] %s: records from edge %0d, clear written from edge %0d, reply at edge %0d, last record at edge %0d",
++               core_cycle, what, first, write_start, reply_edge, last);
++      if (last >= first + CLEAR_STREAM_CYCLES) begin
++        fail($sformatf("%s: the records ran out before the reply to the counter clear", what));
++      end
++
++      // Keep the records that were sent
++      while (edges.size() != 0 && edges[edges.size() - 1] > last) begin
++        void'(edges.pop_back());
++        void'(kinds.pop_back());
++      end
++      check_clear_split(what, kinds, edges, write_start, reply_edge, taken);
++    endtask
++
++    // Counter clears through the ring while records with unknown IDs arrive, with no engine running
++    task automatic run_clear();
++      int fills_only [$];
++      int mixed [$];
++      int taken;
++      int taken_count [8];
++      int unmatched;
++      arm_model();
++      faults_allowed = 1'b1;
++      for (int k = 0; k < 8; k++) begin
++        taken_count[k] = 0;
++      end
++      unmatched = 0;
++
++      // A fill in every cycle, the records stopped up to 30 cycles after the reply
++      fills_only = '{int'(KIND_FILL)};
++      for (int trial = 0; trial < 4; trial++) begin
++        clear_in_stream($sformatf("clear in fills, trial %0d", trial), fills_only, 0, 10 * trial, taken);
++      end
++
++      // Every counted kind, other requesters, malformed records and idle cycles, the pattern stepped under the clear
++      // The clear reaches the counters a cycle earlier or later from one write to the next, so the pattern is
++      // stepped through twice.
++      mixed = '{int'(KIND_FILL), int'(KIND_HIT), int'(KIND_WRITEBACK), SLOT_IDLE, int'(KIND_HIT), int'(KIND_OTHER), SLOT_MALFORMED,
++                int'(KIND_FILL)};
++      for (int trial = 0; trial < 2 * mixed.size(); trial++) begin
++        clear_in_stream($sformatf("clear in mixed records, trial %0d", trial), mixed, trial % mixed.size(),
++                        (7 * trial) % (CLEAR_STOP_MOST + 1), taken);
++        if (taken >= 0) begin
++          taken_count[taken]++;
++        end else begin
++          unmatched++;
++        end
++      end
++      $display("[%0d] the clears in mixed records took a fill %0d times, a hit %0d, a writeback %0d, another requester's record %0d, a malformed record %0d",
++               core_cycle, taken_count[KIND_FILL], taken_count[KIND_HIT], taken_count[KIND_WRITEBACK], taken_count[KIND_OTHER],
++               taken_count[5] + taken_count[6] + taken_count[7]);
++      if (unmatched == 0 && (taken_count[KIND_FILL] == 0 || taken_count[KIND_HIT] == 0 || taken_count[KIND_WRITEBACK] == 0)) begin
++        fail("the counter clears in mixed records never took a fill, a hit or a writeback");
++      end
++
++      // A clear with no record, then every counter against the reference
++      reg_write(REG_CONTROL, CONTROL_CLEAR_COUNTERS);
++      reference.clear_counters();
++      check_counters("counter clears");
++      report_verdicts();
++      require_verdicts('{VERDICT_OTHER, VERDICT_UNKNOWN_ID, VERDICT_MALFORMED});
++    endtask
++
 +    // Run each of the names joined by plus signs, the later ones after both resets
 +    task automatic run_tests(input string names);
 +      int first;
@@ -617,15 +814,16 @@
      task automatic run_test(input string name);
        case (name)
          "workload": run_workload();
-@@ -3022,6 +3465,7 @@
+@@ -3022,6 +3660,8 @@
          "reset_ring": run_reset_ring();
          "reset_step": run_reset_step();
          "engines": run_engines();
 +        "halt": run_halt();
++        "clear": run_clear();
          default: fail($sformatf("unknown run %s", name));
        endcase
      endtask
-@@ -3061,7 +3505,7 @@
+@@ -3061,7 +3701,7 @@
      $display("[0] run %s, clk_core %0.3f ns, clk_ring 10 ns", test_name, core_period);
      steps = new();
      steps.power_up();
@@ -634,13 +832,16 @@
      if (east_expect.size() > 1) begin
        fail($sformatf("%0d accepted records never reached the east port", east_expect.size()));
      end
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -39,7 +39,7 @@
+@@ -38,8 +38,8 @@
+     "data": [],
      "seconds": 40,
      "timescale": "1ns/1ps",
-     "plusargs": ["+test=workload", "+test=evict", "+test=sameset", "+test=faults", "+test=ids", "+test=stall",
+-    "plusargs": ["+test=workload", "+test=evict", "+test=sameset", "+test=faults", "+test=ids", "+test=stall",
 -                 "+test=window", "+test=ring", "+test=reset_core", "+test=reset_ring", "+test=reset_step",
++    "plusargs": ["+test=workload", "+test=evict", "+test=sameset", "+test=faults+clear", "+test=ids", "+test=stall",
 +                 "+test=window", "+test=ring+halt", "+test=reset_core", "+test=reset_ring", "+test=reset_step",
                   "+test=engines"]
    },
