@@ -73,14 +73,14 @@ CI_STEPS := eco-function eco-xcheck eco-west-east eco-checks-negative ci-flow ch
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    echo "ci: running $$step"; \
+	    echo "ci: running $$step at $$(date +%T)"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); \
 	    else \
 	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
 	    fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "ci: done at $$(date +%T)"; echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # Release 1.1 to its final database, then the ECO on it, the own checks on the ECO netlist,

@@ -18,7 +18,9 @@ four tag macros and the PLRU register file sit in the middle of the south
 half, the prediction queue copies west of them and the log macro in the
 south-west corner. Release 1.1's unit picture is `runs/r15_layout.png`.
 
-**Status: release 1.2 is signed off (run R18). It is release 1.1 with halt on error added as an ECO on release 1.1's final database, with 47 spare clusters and hold slack raised to +8.8 ps at FF. In the clone that built release 1.1 (R16), `make signoff` ran the ECO and its sign-off under `signoff/dace_csg_eco.toml` and gave SIGNOFF PASS with 30 passed, the lock, frozen and record checks among them; `signoff run --record` and `make release` passed on the same database. The ECO meets its goals: hold +8.8 ps at FF and +19.9 ps at SS against +6, 812 nets rerouted against 2,800, and 42.37 mW against 50.7. Release 1.1's hold-buffer miss stays listed in `signoff/pending`.**
+**Status: release 1.2 is signed off (run R18). Release 1.3 is release 1.2 with a mend of the counter clear, which in release 1.2 could take a record's kind count and keep its mismatch count. Its RTL (the patches in `eco/`) passes the bench, coverage and mutants, the reset and latency checks, and the new `faults+clear` run that fails on release 1.2's RTL. Its ECO layout and sign-off have not run yet, so `make signoff` on this commit is unproven; release 1.2 stays the signed-off release.**
+
+Release 1.2 (run R18) is release 1.1 with halt on error added as an ECO on release 1.1's final database, with 47 spare clusters and hold slack raised to +8.8 ps at FF. In the clone that built release 1.1 (R16), `make signoff` ran the ECO and its sign-off under `signoff/dace_csg_eco.toml` and gave SIGNOFF PASS with 30 passed, the lock, frozen and record checks among them; `signoff run --record` and `make release` passed on the same database. The ECO meets its goals: hold +8.8 ps at FF and +19.9 ps at SS against +6, 812 nets rerouted against 2,800, and 42.37 mW against 50.7. Release 1.1's hold-buffer miss stays listed in `signoff/pending`.
 
 ## Releases
 
@@ -145,15 +147,16 @@ test command. It prints one line per step and closes with `N passed, N failed`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | bench, coverage and mutants, the reset and latency checks and their failing cases, the flow through scan stitching with the cell, floorplan and early sign-off checks |
+| `make ci` | bench, coverage and mutants, the reset and latency checks and their failing cases, all on the patched RTL of release 1.3; the flow of release 1.1 through scan stitching with the cell, floorplan and early sign-off checks |
 | `make bench` | the twelve testbench runs on the RTL of release 1.1 |
 | `make place` | approved cells, synthesis, floorplan, pins, power grid, placement, scan, detailed placement |
 | `make route` | clock tree, global routing with repair, antennas, detailed routing and fill |
 | `make final` | database, netlist, DEF, GDS and picture of the repaired design (`ROUTED_REPAIR=0` takes the routed design) |
 | `make eco` | the routed repair on extracted parasitics (clock drivers, slew, setup, hold) in two rounds; each keeps the routed design when nothing misses and otherwise routes the whole design again on its guides |
 | `make views` | LEF, SS, FF and TT timing models, netlists, SPEF, standalone SDC, pin table and cell list of the final database |
-| `make eco-bench`, `make eco-function` | the testbench, and coverage and mutants, on the patched RTL of release 1.2 (`build/eco/src`) |
-| `make eco-layout` | release 1.1's final database, then the release 1.2 ECO on it in `build/eco/flow/`: netlist patch, spare clusters, hold repair, incremental route, final views |
+| `make eco-bench`, `make eco-function` | the testbench, and coverage and mutants, on the patched RTL of release 1.3 (`build/eco/src`) |
+| `make eco-xcheck`, `make eco-west-east`, `make eco-checks-negative` | the reset and latency checks and their failing cases on the patched RTL |
+| `make eco-layout` | release 1.1's final database, then the ECO on it in `build/eco/flow/`: netlist patch, spare clusters, hold repair, incremental route, final views |
 | `make signoff` | release 1.1 to its final database, the ECO, the own checks on the ECO netlist, its views, and the whole `signoff run` of `signoff/dace_csg_eco.toml`, which stops make on SIGNOFF FAIL |
 | `make release` | the release bars of `signoff run --release` on the ECO database |
 | `make signoff-base`, `make release-base` | release 1.1 alone, as it was released: its own checks, views and sign-off under `signoff/dace_csg.toml` |
@@ -184,6 +187,7 @@ own under `/var/cache` if you want results to outlive the checkout.
 | `evict` | back-to-back dirty evictions with a record in nearly every cycle |
 | `sameset` | two accesses to one set in consecutive model slots, fill races, snapshots right after fills |
 | `faults` | every mismatch verdict from injected cluster faults, the log read through the ring |
+| `faults+clear` (release 1.3) | the `faults` run, then counter clears written through the ring while records with unknown IDs arrive, first a fill in every cycle, then fills, hits, writebacks, other requesters' and malformed records stepped under the clear; after each clear the counts must be those of every record from one point of the stream on |
 | `ids` | all 256 IDs in use behind a slow cluster, lost and late records, timeouts, `ID_CLEAR` |
 | `stall` | the north port held off for hundreds of cycles with IDs free |
 | `window` | window and hash changes between traffic phases, a mask set with no solution, pollution of every set |
@@ -232,8 +236,12 @@ does not measure, and each is shown failing once on a bad input.
   where the stages listed 404.
 - The halt logic has no mutant in sign-off's sample of 50; it is covered by
   the `ring+halt` run and by coverage only.
-- The halt run is joined to the `ring` run (`+test=ring+halt`), because the
-  bench takes at most twelve runs; the `ring` part runs first and as before.
+- The halt run is joined to the `ring` run (`+test=ring+halt`) and the
+  counter-clear run to the `faults` run (`+test=faults+clear`), because the
+  bench takes at most twelve runs; the first part of each runs first and as
+  before.
+- The counter-clear mend has no mutant in sign-off's sample of 50; it is
+  covered by the `faults+clear` run, which fails on release 1.2's RTL.
 - The ECO stages needed three fixes during R18 (round 2's resizer and a
   missing folder), each committed before its stage ran again; round 1 and
   the netlist patch ran once (`runs/r18_release.rst`).
