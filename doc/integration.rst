@@ -224,11 +224,12 @@ center position, direction and clock domain. ``scripts/pin_table.tcl`` writes
 it from the routed database, and the build stops when it differs from the
 committed copy or from ``flow/pin_order.txt``.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1 with halt on error added as an ECO on release
-1.1's routed database. Pins, pin order, outline, macros, the place of every
+Release 1.3 is release 1.1 with halt on error and the counter-clear mend
+added as one ECO on release 1.1's routed database. Release 1.2 had halt on
+error alone. Pins, pin order, outline, macros, the place of every
 release 1.1 cell and the clock tree above the leaves are unchanged, so the
 abstract and the pin table are those of release 1.1.
 
@@ -240,6 +241,8 @@ Change                       What you see
                              core reset
 ``CONTROL`` bit 3            resume
 ``INFO`` [15:8]              version 2 (release 1.1 reads 1)
+counter clear                takes both counts of a record or neither (see the interface
+                             specification, Counters)
 ============================ ===================================================================
 
 While the flag is set the block sends no new request on the north port,
@@ -249,9 +252,9 @@ gives the cycles.
 
 The ECO brings the block's own hold slack to at least +6 ps at FF and SS in
 both modes, so that the 4 to 6 ps that flat chip timing has taken from a
-block's hold is covered: sign-off of release 1.2 (run R18) reads +8.8 ps at
-FF and +19.9 ps at SS in ``func`` and ``shift``, against +1.0 and +12.8 ps in
-release 1.1, with setup at +7.1 ps at SS.
+block's hold is covered: sign-off of release 1.3 (run R19) reads +8.7 ps at
+FF and +18.9 ps at SS in ``func`` and ``shift``, against +1.0 and +12.8 ps in
+release 1.1, with setup at +2.7 ps at SS.
 
 Spare cells
 ~~~~~~~~~~~
@@ -269,10 +272,10 @@ spare, disconnect the inputs that you need from the tie net and route the
 new connections in metal. The ECO build writes the list of every spare with
 its master and place to ``build/eco/flow/reports/7_2_spares.txt``.
 
-Views of release 1.2
+Views of release 1.3
 ~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` writes the views of release 1.2 into ``build/eco/flow/views/``
+``make signoff`` writes the views of release 1.3 into ``build/eco/flow/views/``
 from the ECO's final database (``build/eco/flow/6_final.odb``), in the same
 way and with the same checks as release 1.1's. ``make signoff-base`` rebuilds
 release 1.1 and its views in ``build/flow/views/``.

@@ -824,12 +824,14 @@ every cycle in which one of its
 registers loaded before.
 =================================== ===================================================== ==========================
 
-Release 1.2 ECO
----------------
+ECO of releases 1.2 and 1.3
+---------------------------
 
 Release 1.2 adds halt on error (see the interface specification, Halt on
 error) to release 1.1 as an ECO on release 1.1's final database, the way the
-validation stepping takes its late fixes. The RTL, testbench, constraints
+validation stepping takes its late fixes. Release 1.3 is the same ECO with
+the counter-clear mend (``eco/rtl_counts.patch``, see the interface
+specification, Counters) applied after the halt patch. The RTL, testbench, constraints
 and flow scripts of release 1.1 stay as they are, so ``make`` still rebuilds
 that database. The RTL and testbench changes are patches in ``eco/``, which
 ``make`` applies to a copy in ``build/eco/src``. The ECO has its own sign-off
@@ -839,7 +841,7 @@ configuration, ``signoff/dace_csg_eco.toml``, with the block's limits, a
 ======================= ============================================================= ====================
 Stage                   Work                                                          Result
 ======================= ============================================================= ====================
-patched copy            ``eco/rtl.patch`` and ``eco/tb.patch`` on a copy of the RTL,  ``build/eco/src``
+patched copy            the patches in ``eco/``, in name order, on a copy of the RTL, ``build/eco/src``
                         testbench and design file
 synthesis               the frozen ``flow/synth.tcl`` on the patched RTL              ``1_synth.v``
 netlist patch           new registers and the fan-in cones of the changed ones        ``7_1_netlist.odb``

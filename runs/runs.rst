@@ -26,6 +26,7 @@ R15  a53a020 make signoff, PASS after record    +8.2       0       +1.0      0  
 R16  29b7478 make signoff, SIGNOFF PASS (1.1)   +8.2       0       +1.0      0        0        7,817 um2 cells
 R17  29b7478 ECO route trial on R16, 80 nets    n/a        n/a     n/a       n/a      512      n/a
 R18  0751630 ECO on R16, release 1.2            +7.1       0       +8.8      0        0        7,890 um2 cells
+R19  eef4574 ECO on R16 rebuilt, release 1.3    +2.7       0       +8.7      0        0        7,891 um2 cells
 ==== ======= ================================== ========== ======= ========= ======== ======== ================
 
 R02 and R03 were built from the working tree of the commit named, before the
@@ -75,7 +76,12 @@ router's own count after its first pass, and no database was kept. R18 is
 release 1.2, the ECO on R16's build in R16's clone (``r18_release.rst``);
 its figures are sign-off's.
 
-``signoff.csv`` beside this file holds the main figures of R16 as the
-``signoff run --record`` of that run wrote them; the record check compares
-every later run with it. R15 and R16 wrote the same figures. Until R15 it
-held R06E's.
+R19 is release 1.3, ``make final`` and then ``make signoff`` in a checkout
+with an empty build on a new machine (``r19_release.rst``). Its release 1.1
+stages equal R16's to the last digit, and its figures are sign-off's.
+
+``signoff.csv`` beside this file holds the main figures of R16 for
+``dace_csg`` and of R19 for ``dace_csg_eco``, as the ``signoff run
+--record`` of each run wrote them; the record check compares every later run
+with them. R15 and R16 wrote the same figures. Until R15 it held R06E's,
+and R19's rows replace R18's.

@@ -8,19 +8,18 @@ writebacks and counter snapshots with those predictions and passes each record
 on, five cycles later, with a verdict. It is one flat block, `dace_csg`, on
 ASAP7 with the approved cell list, at 900 MHz, with eight SRAM macros.
 
-![Layout of dace_csg](runs/r18_layout.png)
+![Layout of dace_csg](runs/r19_layout.png)
 
-The picture is release 1.2 (run R18), drawn from its DEF against release
+The picture is release 1.3 (run R19), drawn from its DEF against release
 1.1's: release 1.1's cells in grey, the eight macros outlined and named, the
-47 spare clusters in blue, the halt-on-error patch in orange, the repair
-buffers in green and the gates that the patch removed as red crosses. The
+47 spare clusters in blue, the patch (halt on error and the counter-clear
+mend) in orange, the repair buffers in green and the gates that the patch
+removed as red crosses. The
 four tag macros and the PLRU register file sit in the middle of the south
 half, the prediction queue copies west of them and the log macro in the
 south-west corner. Release 1.1's unit picture is `runs/r15_layout.png`.
 
-**Status: release 1.2 is signed off (run R18). Release 1.3 is release 1.2 with a mend of the counter clear, which in release 1.2 could take a record's kind count and keep its mismatch count. Its RTL (the patches in `eco/`) passes the bench, coverage and mutants, the reset and latency checks, and the new `faults+clear` run that fails on release 1.2's RTL. Its ECO layout and sign-off have not run yet, so `make signoff` on this commit is unproven; release 1.2 stays the signed-off release.**
-
-Release 1.2 (run R18) is release 1.1 with halt on error added as an ECO on release 1.1's final database, with 47 spare clusters and hold slack raised to +8.8 ps at FF. In the clone that built release 1.1 (R16), `make signoff` ran the ECO and its sign-off under `signoff/dace_csg_eco.toml` and gave SIGNOFF PASS with 30 passed, the lock, frozen and record checks among them; `signoff run --record` and `make release` passed on the same database. The ECO meets its goals: hold +8.8 ps at FF and +19.9 ps at SS against +6, 812 nets rerouted against 2,800, and 42.37 mW against 50.7. Release 1.1's hold-buffer miss stays listed in `signoff/pending`.
+**Status: release 1.3 is signed off (run R19). It is release 1.1 with halt on error and a mend of the counter clear, added as one ECO on release 1.1's final database with 47 spare clusters and hold slack at +8.7 ps at FF. Release 1.2 could clear a record's kind count and keep its mismatch count; release 1.3 takes both or neither. From a new machine with an empty build, `make final` rebuilt release 1.1 equal to R16, then `make signoff` ran the ECO and its sign-off under `signoff/dace_csg_eco.toml` and gave SIGNOFF PASS with 30 passed, the lock, frozen and record checks among them; `make release` and `signoff run --record` passed on the same database. The ECO meets its goals: hold +8.7 ps at FF and +18.9 ps at SS against +6, 921 nets rerouted against 2,800, and 42.38 mW against 50.7. Setup at SS is +2.7 ps. Release 1.1's hold-buffer miss stays listed in `signoff/pending`.**
 
 ## Releases
 
@@ -29,6 +28,7 @@ Release 1.2 (run R18) is release 1.1 with halt on error added as an ECO on relea
 | 1.0 | 0f11a11 | dee847f | R08, `make signoff` of a clean checkout of 0f11a11, 6 threads, 3 h 18 min | SIGNOFF PASS, 28 passed; the lock check was not applicable in that checkout | `git checkout 0f11a11`, then `make signoff THREADS=6` beside the locked files |
 | 1.1 | a53a020 | 286734c | R16, `make signoff` of a clean clone of 29b7478 at 12 threads, 6 h 33 min, lock check passed; `--record` and `make release` on the same build (`runs/r16_release.rst`) | SIGNOFF PASS, 29 passed; release bars passed; hold-buffer goal missed | `git checkout 29b7478`, then `make signoff THREADS=12` beside the locked files; from release 1.2's commit, `make signoff-base THREADS=12` |
 | 1.2 | 0751630 | a515240 | R18, the release 1.2 ECO on R16's build in the same clone (`runs/r18_release.rst`) | SIGNOFF PASS, 30 passed, after a `--record` run (SIGNOFF PASS, 29 passed, record not applicable); release bars passed; all goals met | `git checkout 0751630`, then `make signoff THREADS=12` beside the locked files |
+| 1.3 | eef4574 | the commit that adds `runs/r19_release.rst` | R19, `make final` then `make signoff` in a checkout with an empty build at 12 threads, 4 h 40 min, lock check passed; `make release` and `--record` on the same build (`runs/r19_release.rst`) | SIGNOFF PASS, 30 passed; release bars passed; all ECO goals met | `git checkout eef4574`, then `make signoff THREADS=12` beside the locked files |
 
 Release 1.0's own commit still carries the README and record of run R05, so
 dee847f is the first commit that describes it. `signoff run --release` and
@@ -46,42 +46,42 @@ record and documents, and its figures equal R15's to the last digit.
 
 ## Targets and results
 
-| Target | Limit | Release 1.1 (R16) | Release 1.2 (R18) |
+| Target | Limit | Release 1.1 (R16) | Release 1.3 (R19) |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack at least 0 | +8.2 ps | +7.1 ps |
-| hold at SS and FF, 8 ps uncertainty | at least 0 | +12.8 ps at SS, +1.0 ps at FF | +19.9 ps at SS, +8.8 ps at FF |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup slack at least 0 | +8.2 ps | +2.7 ps |
+| hold at SS and FF, 8 ps uncertainty | at least 0 | +12.8 ps at SS, +1.0 ps at FF | +18.9 ps at SS, +8.7 ps at FF |
 | model throughput | at least 450 M accesses/s | 450 | 450 |
 | west input register to east output register | at most 5 cycles | 5 | 5 (bench, and `west_east` on the ECO netlist) |
-| size | about 50,000 placed instances (corrected plan: about 60,000) | 55,355 placed cells at 6 engines, the smallest count allowed; 52,989 synthesized | 55,964 placed cells, 564 of them spares; 52,833 synthesized |
+| size | about 50,000 placed instances (corrected plan: about 60,000) | 55,355 placed cells at 6 engines, the smallest count allowed; 52,989 synthesized | 55,979 placed cells, 564 of them spares; 52,782 synthesized |
 | clock skew and latency | ports within 5% or 30 ps of the mean | port skew 26.7 ps at SS; mean register latency 379 ps | port skew 26.9 ps; mean latency 381 ps |
 | clock slew | at most 60 ps at TT | worst 50.9 ps | worst 51.2 ps |
 | slew | at most 320 ps at SS | no pin over | no pin over |
 | outline | 1.6:1 at 54% starting utilization, die at most 29,276 um2 | core 210.816 x 131.760 um, die 29,276 um2, 57.2% after routing | unchanged, 57.5% after the ECO |
 | routing | signals M1 to M7, supply M8 and M9 | as set, 0 router violations, DRC and LVS pass | as set, 0 router violations, DRC and LVS pass |
 | approved cells | nothing outside the set | 0 refused cells | 0 refused cells (`check_cells.py` on the ECO netlist) |
-| SLVT share | at most 28% | 0.8% (435 of 55,355) | 0.8% (448 of 55,964) |
-| gate simulation | every run on both netlists | 24 of 24 items | pass |
-| power | measured from the workload window | 42.35 mW (macro power estimated) | 42.37 mW (estimated the same way) |
+| SLVT share | at most 28% | 0.8% (435 of 55,355) | 0.8% (456 of 55,979) |
+| gate simulation | every run on both netlists | 24 of 24 items | 24 of 24 items |
+| power | measured from the workload window | 42.35 mW (macro power estimated) | 42.38 mW (estimated the same way) |
 | static IR drop | at most 3% per rail | VDD 2.15%, VSS 1.52% | VDD 2.15% |
-| scan shift at 100 MHz | every chain shifts | 9 chains, 8,909 flops | 9 chains, 8,915 flops, the 47 spare flops outside them (`scan_shift` on the ECO netlist) |
-| no unknown control output after reset | four-state simulation | pass on the RTL and the final netlist | pass on the ECO netlist (`reset_xcheck`) |
+| scan shift at 100 MHz | every chain shifts | 9 chains, 8,909 flops | 9 chains, 8,916 flops, the 47 spare flops outside them (`scan_shift` on the ECO netlist) |
+| no unknown control output after reset | four-state simulation | pass on the RTL and the final netlist | pass on the patched RTL and the ECO netlist (`reset_xcheck`) |
 | hand-off views | LEF, SS, TT and FF models, netlists, SPEF, standalone SDC, pin table, cell list | every view written and checked; pin table equal to `doc/pin_table.txt` | every view written from the ECO database and checked; pin table equal to `doc/pin_table.txt` |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | 99.3%, 98.3% on the patched RTL |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (survivors 4 and 101 listed below) | 96.7% and 95%, the same survivors |
 
 Every figure in the last two columns is sign-off's unless it names an own
-check. Release 1.2's come from R18's record run; its `make signoff` on the
-same build is in `runs/r18_release.rst`.
+check. Release 1.3's come from R19's `make signoff`, and release 1.2's
+(R18) are in `runs/r19_release.rst` beside them.
 
-Release 1.2 adds its own goals in `signoff/dace_csg_eco.toml`:
+The ECO adds its own goals in `signoff/dace_csg_eco.toml`:
 
-| Goal for 1.2 | Bound | Release 1.1 (R16) | Release 1.2 (R18) |
+| ECO goal | Bound | Release 1.1 (R16) | Release 1.3 (R19) |
 | --- | --- | --- | --- |
-| hold slack at FF and SS, `func` and `shift` | at least +6 ps | +1.0 ps at FF | +8.8 ps at FF, +19.9 ps at SS, met |
-| signal nets rerouted by the ECO (frozen check) | at most 2,800 (5% of 56,276) | n/a | 812, met |
-| power in the workload window | at most 50.7 mW | 42.35 mW | 42.37 mW, met |
-| cell area, reported | none | 7,817.3 um2 | 7,889.6 um2 (66.5 of it spares) |
-| hold buffers in the final netlist, reported | none for 1.2 | 1,919 | 1,933 |
+| hold slack at FF and SS, `func` and `shift` | at least +6 ps | +1.0 ps at FF | +8.7 ps at FF, +18.9 ps at SS, met |
+| signal nets rerouted by the ECO (frozen check) | at most 2,800 (5% of 56,276) | n/a | 921, met |
+| power in the workload window | at most 50.7 mW | 42.35 mW | 42.38 mW, met |
+| cell area, reported | none | 7,817.3 um2 | 7,890.7 um2 (66.5 of it spares) |
+| hold buffers in the final netlist, reported | none for the ECO | 1,919 | 1,931 |
 
 Release 1.1 added three goals, held in its sign-off configuration (power and
 cell area) and in `make signoff-base` (hold buffers); release 1.0's figures
@@ -226,14 +226,17 @@ does not measure, and each is shown failing once on a bad input.
 - Hold buffers in the final netlist, an own goal of release 1.1: 1,919 in
   R16 against 1,317, listed in `signoff/pending` under `hold_buffers` with
   its cause and the four attempts (`runs/r12_trials.rst`,
-  `runs/r14_release.rst`). Release 1.2 adds 14 (1,933 in R18). A
+  `runs/r14_release.rst`). Release 1.3 adds 12 (1,931 in R19). A
   listed miss no longer stops `make`.
-- Release 1.2's ECO route leaves the clock nets' non-default rule off while
+- The ECO route leaves the clock nets' non-default rule off while
   the router works, because with it on the stored clock wires of release 1.1
   read back with about 460 spacing violations that the router chased across
   the block (`runs/r17_route_proof.rst`). The router still reroutes nets
-  around its violations beyond the ECO's own list: 812 nets changed in R18
-  where the stages listed 404.
+  around its violations beyond the ECO's own list: 921 nets changed in R19
+  where the stages listed 469.
+- Setup at SS is +2.7 ps in release 1.3, against +7.1 ps in release 1.2, on
+  the `ENG_ISSUED` count of engine 0; round 1's route left -94.1 ps there
+  and round 2 repaired it (`runs/r19_release.rst`).
 - The halt logic has no mutant in sign-off's sample of 50; it is covered by
   the `ring+halt` run and by coverage only.
 - The halt run is joined to the `ring` run (`+test=ring+halt`) and the
@@ -242,12 +245,10 @@ does not measure, and each is shown failing once on a bad input.
   before.
 - The counter-clear mend has no mutant in sign-off's sample of 50; it is
   covered by the `faults+clear` run, which fails on release 1.2's RTL.
-- The ECO stages needed three fixes during R18 (round 2's resizer and a
-  missing folder), each committed before its stage ran again; round 1 and
-  the netlist patch ran once (`runs/r18_release.rst`).
 - A mutant survives in `req_arbiter` (the synchronized reset inverted in the
   logic of one ID group's age bits): the bench never times out an ID of
-  that group. The bench is locked at release 1.0's, so no test was added.
+  that group. The bench is locked at release 1.0's, and no test for it has
+  been added through the bench patch.
   Mutant survivor 101 (bit 25 of the hit counter) still needs 2^25 hits,
   beyond the bench's 40-second budget.
 - The tree stage's placement estimate reads clock slews low on large
