@@ -28,7 +28,7 @@ south-west corner. Release 1.1's unit picture is `runs/r15_layout.png`.
 | 1.0 | 0f11a11 | dee847f | R08, `make signoff` of a clean checkout of 0f11a11, 6 threads, 3 h 18 min | SIGNOFF PASS, 28 passed; the lock check was not applicable in that checkout | `git checkout 0f11a11`, then `make signoff THREADS=6` beside the locked files |
 | 1.1 | a53a020 | 286734c | R16, `make signoff` of a clean clone of 29b7478 at 12 threads, 6 h 33 min, lock check passed; `--record` and `make release` on the same build (`runs/r16_release.rst`) | SIGNOFF PASS, 29 passed; release bars passed; hold-buffer goal missed | `git checkout 29b7478`, then `make signoff THREADS=12` beside the locked files; from release 1.2's commit, `make signoff-base THREADS=12` |
 | 1.2 | 0751630 | a515240 | R18, the release 1.2 ECO on R16's build in the same clone (`runs/r18_release.rst`) | SIGNOFF PASS, 30 passed, after a `--record` run (SIGNOFF PASS, 29 passed, record not applicable); release bars passed; all goals met | `git checkout 0751630`, then `make signoff THREADS=12` beside the locked files |
-| 1.3 | eef4574 | the commit that adds `runs/r19_release.rst` | R19, `make final` then `make signoff` in a checkout with an empty build at 12 threads, 4 h 40 min, lock check passed; `make release` and `--record` on the same build (`runs/r19_release.rst`) | SIGNOFF PASS, 30 passed; release bars passed; all ECO goals met | `git checkout eef4574`, then `make signoff THREADS=12` beside the locked files |
+| 1.3 | eef4574 | 7dafa92 | R19, `make final` then `make signoff` in a checkout with an empty build at 12 threads, 4 h 40 min, lock check passed; `make release` and `--record` on the same build (`runs/r19_release.rst`) | SIGNOFF PASS, 30 passed; release bars passed; all ECO goals met | `git checkout eef4574`, then `make signoff THREADS=12` beside the locked files |
 
 Release 1.0's own commit still carries the README and record of run R05, so
 dee847f is the first commit that describes it. `signoff run --release` and
