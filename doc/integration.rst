@@ -79,7 +79,7 @@ reset. ``req_valid`` stays 0 after a core reset until the model has swept its
 memories (256 cycles) and software has armed it again. After ``rst_ring_n``
 rises, the ring node waits for ``ring_in_valid`` low before it takes a frame.
 A ring access that is pending at a core reset is answered with status 3 and is
-not executed. An access whose last byte arrives up to three ``clk_ring``
+not executed. An access whose last byte arrives up to four ``clk_ring``
 cycles before the core domain leaves reset can reach the core side only after
 it, and is then executed as usual with status 0.
 

@@ -91,7 +91,7 @@ A reset of the core domain alone does the following.
   executed. The core side answers it with status 3 (aborted), and takes a
   new access only after the ring side has withdrawn that request. An access
   that the core had already executed before the reset stays done. An access
-  whose last byte arrives up to three ``clk_ring`` cycles before the core
+  whose last byte arrives up to four ``clk_ring`` cycles before the core
   domain leaves reset can reach the core side only after it, and is then
   executed as usual with status 0.
 - The ring node and the ring side of the bridge are not affected.
@@ -320,8 +320,8 @@ failure, so that the log and the counters show the cluster's state close to
 it. Release 1.1 has no halt.
 
 ``HALT_CONTROL`` selects the events that halt the block. With bit 0 set,
-every record with a verdict of 0x8 or above is an event, which is every
-record counted in ``MISMATCH_COUNT``. With bit 1 set, every timeout entry is
+every record with a verdict of 0x8 or above is an event, also one whose
+count a counter clear drops. With bit 1 set, every timeout entry is
 an event, which is every timeout counted in ``TIMEOUT_COUNT``, even when the
 log is full. An event counts when its enable bit is set at the edge at which
 the event is counted. An event sets the halted flag, which reads as
