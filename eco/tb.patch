@@ -221,7 +221,26 @@ diff -ruN a/tb/dace_csg_tb.sv b/tb/dace_csg_tb.sv
        end
      endtask
  
-@@ -2280,7 +2359,7 @@
+@@ -2185,6 +2264,18 @@
+         end
+         reg_expect(engine_address(e, ENG_ISSUED), 32'h0, $sformatf("ENG_ISSUED %0d", e));
+       end
++
++      // A core reset returns every engine register to 0, whatever was written before it
++      $display("[%0d] engine registers after a core reset", core_cycle);
++      wait_core_phase();
++      core_reset_from_now(RESET_NS, 1'b0);
++      wait_core(10);
++      wait_ring(4);
++      for (int e = 0; e < num_engines; e++) begin
++        for (bit [15:0] offset = ENG_CTRL; offset <= ENG_ISSUED; offset += 4) begin
++          reg_expect(engine_address(e, offset), 32'h0, $sformatf("engine %0d register %h after a core reset", e, offset));
++        end
++      end
+       for (int e = 0; e < num_engines; e++) begin
+         for (int r = 0; r < 7; r++) begin
+           reg_write(engine_address(e, 16'(4 * r)), 32'h0);
+@@ -2280,7 +2371,7 @@
        end else begin
          reply = ring_received[0];
          check_reply_form(reply, 1'b0);
@@ -230,7 +249,7 @@ diff -ruN a/tb/dace_csg_tb.sv b/tb/dace_csg_tb.sv
            fail("the reply to the first of two frames is not INFO");
          end
        end
-@@ -2498,7 +2577,7 @@
+@@ -2498,7 +2589,7 @@
  
        // Check that the next access gets its own reply
        ring_access(1'b0, REG_INFO, 32'h0, status, data, replied);
@@ -239,7 +258,7 @@ diff -ruN a/tb/dace_csg_tb.sv b/tb/dace_csg_tb.sv
          fail($sformatf("read of INFO after a withdrawn log read: replied %0d status %0d data %h", replied, status, data));
        end
        drain("after the withdrawn log read");
-@@ -2662,7 +2741,7 @@
+@@ -2662,7 +2753,7 @@
        end
        $display("[%0d] core resets: %0d done, %0d aborted; %0d writes done after the reset, %0d cleared", core_cycle,
                 outcome[0], outcome[1], outcome[2], outcome[3]);
@@ -248,7 +267,7 @@ diff -ruN a/tb/dace_csg_tb.sv b/tb/dace_csg_tb.sv
  
        // Ring reset: a cut frame is never done, a lost reply stays lost, no other register changes
        reg_write(REG_MODEL_SELECT, 32'h0000_0035);
-@@ -3008,6 +3087,565 @@
+@@ -3008,6 +3099,565 @@
        end
      endtask
  
@@ -814,7 +833,7 @@ diff -ruN a/tb/dace_csg_tb.sv b/tb/dace_csg_tb.sv
      task automatic run_test(input string name);
        case (name)
          "workload": run_workload();
-@@ -3022,6 +3660,8 @@
+@@ -3022,6 +3672,8 @@
          "reset_ring": run_reset_ring();
          "reset_step": run_reset_step();
          "engines": run_engines();
@@ -823,7 +842,7 @@ diff -ruN a/tb/dace_csg_tb.sv b/tb/dace_csg_tb.sv
          default: fail($sformatf("unknown run %s", name));
        endcase
      endtask
-@@ -3061,7 +3701,7 @@
+@@ -3061,7 +3713,7 @@
      $display("[0] run %s, clk_core %0.3f ns, clk_ring 10 ns", test_name, core_period);
      steps = new();
      steps.power_up();

@@ -191,7 +191,7 @@ own under `/var/cache` if you want results to outlive the checkout.
 | `ids` | all 256 IDs in use behind a slow cluster, lost and late records, timeouts, `ID_CLEAR` |
 | `stall` | the north port held off for hundreds of cycles with IDs free |
 | `window` | window and hash changes between traffic phases, a mask set with no solution, pollution of every set |
-| `ring` | register reset values, frame forwarding, dropped and truncated frames |
+| `ring` | register reset values; every engine register written, read back, and read as 0 after a core reset (added in `eco/tb.patch`); frame forwarding, dropped and truncated frames |
 | `ring+halt` (release 1.2) | the `ring` run, then halt on error: every event kind, the north port stalled at the halt, resume, an event and a resume in one cycle, the log full, each reset while halted, and no halt with the enables at 0 |
 | `reset_core`, `reset_ring`, `reset_step` | each reset alone and both together at 50 ns, in mid-traffic, stepped over a ring-to-core transfer |
 | `engines` | seeds, store share, repeats, set order and writes while the engines run |
